@@ -1,0 +1,132 @@
+Design review findings
+======================
+
+The plan was reviewed from the requirements alone before design work, and the specification was
+read again later against the requirements. Each finding below names its failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. The state column says
+whether that test or run exists and passes on the current design. Bench runs are named by their
+``+test`` argument in ``design.json``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - Idle block with every unit gate closed; a core reset pulse never reaches the warm-start and
+       smoother valid flags, so the next RBG smooths into stale state. An APB reset with
+       ``apb_psel`` low leaves the configuration unchanged.
+     - high
+     - Each domain's synchronized reset is ORed into every gate enable of that domain; the
+       synchronizers and the enable logic run on the free-running clocks.
+     - bench ``idle_resets``; four-state reset simulation
+     - open
+   * - DR-2
+     - A strong interferer gives an eigenvalue ratio of R' near 64; an error of a warm start that
+       does not commute with R' grows by 3.5 at each update.
+     - high
+     - None to the function, which the requirements prescribe. The specification states the
+       stability condition and the role of the load; the block stops at the cap with the
+       converged flag clear, as the model does.
+     - bench ``interferer``; model test of the boundary
+     - open
+   * - DR-3
+     - The smoothed trace crosses a band edge, e changes by 2 and the unscaled warm start is off
+       by a factor of 2 (R' X0^2 near 0.25 or 3.8).
+     - high
+     - e (as h) is stored with each carrier's X, and X0 is shifted by (h - h_prev)/2 bits.
+     - bench ``noise_step``
+     - open
+   * - DR-4
+     - RBG 68 has 12 elements; a 48-element rule drops it or merges the next RBG into it.
+     - medium
+     - RBG 68 carries 12 elements and R is weighted by 48/n before smoothing.
+     - bench ``workload`` (RBG 68 of both carriers) and ``tlast``
+     - open
+   * - DR-5
+     - A carrier whose RBG 0 is missing smooths into and warm-starts from a stale RBG.
+     - medium
+     - First-RBG rule: index 0, index gap, first since core reset, or after a dropped RBG.
+     - bench ``gaps``
+     - open
+   * - DR-6
+     - The core samples the configuration while the APB domain resets and captures a mix of old
+       and reset bits (cap 11).
+     - medium
+     - While the core sees the synchronized APB reset, it loads its shadows with the reset
+       constants and samples nothing.
+     - bench ``apb_reset``
+     - open
+   * - DR-7
+     - A toggle handshake completes with stale or cleared data when only the core resets.
+     - medium
+     - Four-phase request and acknowledge levels; acknowledge only after a fresh copy; reset
+       indication stretched to 32 core cycles.
+     - bench ``status_reset``
+     - open
+   * - DR-8
+     - Two facing SRAM pin edges (1,042 nets) in one 20 um channel exceed its tracks.
+     - medium
+     - Each pin edge gets its own channel of at least 20 um, facing edges share at least 40 um;
+       south banks mirrored; hold buffers on the band side.
+     - global route with no overflow, congestion map in the run record
+     - open
+   * - DR-9
+     - With one row per lane group, lane counts other than four do not scale.
+     - medium
+     - Flat lists over the lanes with two row registers.
+     - bench ``workload`` figure ``rbg_cycles``; the model's cycle formula against the schedule
+     - open
+   * - DR-10
+     - At 0.13 um2 a cell, the first outline would sit near 57% utilization.
+     - medium
+     - Outline set from the synthesized area at RTL freeze; scripts take the core size by query.
+     - first synthesis count and area in ``runs/``; utilization by ``scripts/check_floorplan.py``
+     - open
+
+Specification review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - SR-1
+     - A white RBG (X = cI) followed by an interferer equal on all ports: R' X0^2 has an
+       eigenvalue of 8, the first update multiplies it by -2.5 and X saturates; the bad X is then
+       reused as the warm start up to the carrier's next RBG 0, and the model agrees bit for bit.
+     - high
+     - On the first check of a warm start, a largest absolute row sum of P of 3 or more restarts
+       the RBG from the identity, in the model and the RTL. R' eigenvalues stay below 2.5 (load
+       below 0.5). The stability paragraph of the specification states the condition on R' X0^2.
+     - bench ``interferer``; model test of the restart
+     - open
+   * - SR-2
+     - A long output stall lets the next RBG of the carrier overwrite the X still being sent.
+     - high
+     - Output is the last step of an RBG's schedule: the sequencer starts nothing else until the
+       eighth beat is accepted, so no X row, exponent or side field can change under a stall.
+     - bench ``backpressure`` (stall longer than two RBG times)
+     - open
+   * - SR-3
+     - A core reset lands between the APB side seeing the acknowledge and seeing the reset
+       indication; the read completes with cleared hold data and no error.
+     - medium
+     - The status hold register has no reset, and after a core reset the core ignores the request
+       until it has seen it low, so the register cannot change under a completing read.
+     - bench ``status_reset`` (reset swept across the handshake)
+     - open

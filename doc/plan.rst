@@ -1,0 +1,381 @@
+Blackthorn-NICE design specification
+=====================================
+
+Blackthorn-NICE estimates, for each resource-block group (RBG) of two uplink carriers, the 8x8
+noise and interference covariance of eight receive ports and returns its inverse square root, the
+whitening matrix X. It is hardened as one flat ASAP7 block, ``nice``, clocked at 1.0 GHz. Residual
+elements arrive on a 256-bit AXI4-Stream on the west edge, whitening matrices leave on a 256-bit
+AXI4-Stream on the east edge, and an APB3 slave on the north edge sets the smoother, the diagonal
+load, the convergence threshold and the iteration cap.
+
+This document is the specification. The reference model in ``model/nice_model.py`` implements
+every formula given here with integer arithmetic, and the testbench compares the RTL with it bit
+for bit. Ports and registers are listed in the interface specification (``doc/interface.rst``).
+
+Data flow
+---------
+
+One RBG is processed in seven steps. A carrier's RBGs 0 to 67 hold 48 resource elements (four
+PRBs) and RBG 68 holds 12 (the 273rd PRB of a 100 MHz carrier at 30 kHz).
+
+1. ``stream_in`` writes the n elements of an RBG into one of the two RE buffers, one element per
+   word, and hands the full buffer to the sequencer.
+2. R formation. The ``mac_array`` forms the 36 upper-triangle entries of the covariance R over the
+   n elements and ``matrix_post`` writes them to bank R in wide format.
+3. Smoothing. The ``smoother`` combines R with the carrier's smoothed covariance Rs from bank S and
+   writes the new Rs back. The trace of Rs is summed on the way.
+4. Scaling. The ``scaler`` picks the even exponent e from the trace and writes the eight rows of
+   R' = 2^-e Rs + load I to bank R as 16-bit entries.
+5. Start. The sequencer writes the start X0 into the iterate region: the identity at a first RBG,
+   otherwise the carrier's previous X rescaled to the new exponent.
+6. Iteration. The sequencer runs the Newton-Schulz iteration on the MAC array until the check
+   passes or the cap is reached.
+7. Output. The eight rows of the final X are read, sent on the east port by ``stream_out`` and
+   stored as the carrier's warm start.
+
+The RE buffer is released to ``stream_in`` after step 2, so the next RBG arrives while steps 3 to
+7 run. Steps 2 to 7 of one RBG never overlap those of another.
+
+Number formats
+--------------
+
+Every quantity is a two's-complement integer. A format Qm.f has one sign bit, m integer bits and f
+fractional bits. Complex entries are stored as two such integers, real part in the low half of the
+field and imaginary part in the high half.
+
+========================  ===========  =======================  ===========================================
+Quantity                  Format       Width                    Range in normal operation
+========================  ===========  =======================  ===========================================
+Residual element y        Q0.15        16 + 16 bits             [-1, 1)
+Lane accumulator          Q9.30        40 + 40 bits             below 2^37 in magnitude
+R and Rs, wide format     Q9.22        32 + 32 bits             below 96 (diagonal), never saturates
+Trace of Rs               unsigned     32 bits                  below 3 x 2^30 counts
+R'                        Q2.13        16 + 16 bits             trace in [0.5, 2) before the load
+load                      Q2.13        12 bits, unsigned        [0, 0.5)
+X, X0 and warm start      Q4.11        16 + 16 bits             [-16, 16)
+X^2 (square)              Q5.10        16 + 16 bits             [-32, 32)
+P = R' X^2                Q2.13        16 + 16 bits             [-4, 4)
+M = (3I - P)/2            Q2.13        16 + 16 bits             [-4, 4)
+threshold                 Q2.13        16 bits, unsigned        [0, 8)
+exponent e                integer      5 bits, two's complement even values from -8 to 10
+========================  ===========  =======================  ===========================================
+
+Round half up means adding half of the dropped weight and then shifting right arithmetically, so
+``round(v, k) = (v + 2^(k-1)) >> k`` with ``>>`` the arithmetic shift. Saturation clamps to
+[-32768, 32767] for a 16-bit part. Every rounding and saturation below is applied to the real and
+the imaginary part separately.
+
+R formation
+~~~~~~~~~~~
+
+The 36 entries (i, j) with i <= j are numbered in row-major order of the upper triangle, so entry
+(i, j) has the flat index ``f(i, j) = 8i - i(i-1)/2 + (j - i)``. The diagonal entries are 0, 8, 15,
+21, 26, 30, 33 and 35. For each entry the accumulator sums ``y_i conj(y_j)`` over the n elements:
+
+* real part: ``sum(yi_re * yj_re + yi_im * yj_im)``
+* imaginary part: ``sum(yi_im * yj_re - yi_re * yj_im)``
+
+The wide entry is ``round(acc, 8)`` for n = 48 and ``round(4 acc, 8)`` for n = 12, so that RBG 68
+has the same weight as a 48-element RBG. Neither can exceed 32 bits (the largest diagonal is
+48 x 2^31 / 2^8 = 3 x 2^27). The imaginary part of a diagonal entry is zero.
+
+Smoothing
+~~~~~~~~~
+
+At a carrier's first RBG, Rs = R. Otherwise, with the smoother shift s from 1 to 15, each wide
+part becomes ``Rs + round(R - Rs, s)``, where the difference is formed with 33 bits. With s = 0,
+Rs = R at every RBG. The result lies between the old Rs and R, so it never overflows. The trace
+is the sum of the real parts of the eight new diagonal entries, as a 32-bit unsigned number.
+
+Scaling and load
+~~~~~~~~~~~~~~~~
+
+Let b be the position of the highest set bit of the trace. The right shift h is b - 12 when that
+is odd, otherwise b - 13, and at least 1 (also for a zero trace). Then the trace of ``Rs >> h``
+lies in [2^12, 2^14) counts of Q2.13 whenever the trace is at least 2^13. The exponent reported
+with X is ``e = h - 9``, the even power of two by which R' is scaled from the real-valued Rs.
+
+The entries of R' are, for row i and column j:
+
+* upper entry (j >= i): ``round(Rs[i][j], h)``, both parts;
+* lower entry (j < i): the conjugate of the rounded upper entry (j, i), that is the same real part
+  and the negated imaginary part;
+* diagonal entry: the load is added to the rounded real part.
+
+None of these can overflow 16 bits. Because the trace before the load is below 2 and the load is
+below 0.5, every eigenvalue of R' is below 2.5.
+
+Newton-Schulz iteration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A matrix product C = A B accumulates, for each of the 64 entries of C and for k = 0 to 7,
+``A[i][k] * B[k][j]`` (real part ``ar*br - ai*bi``, imaginary part ``ai*br + ar*bi``) and then
+rounds and saturates to 16 bits with a shift that depends on the product:
+
+============  ===========  ===========  ==========  =======
+Product       A            B            Result      Shift
+============  ===========  ===========  ==========  =======
+square        X (Q4.11)    X (Q4.11)    T (Q5.10)   12
+check         R' (Q2.13)   T (Q5.10)    P (Q2.13)   10
+update        X (Q4.11)    M (Q2.13)    X (Q4.11)   13
+============  ===========  ===========  ==========  =======
+
+The check product does not store P. For each entry, ``matrix_post`` forms in one pass:
+
+* the deviation ``max(|d_re|, |d_im|)`` with ``d = I - P`` (I is 8192 counts on the diagonal),
+  and its largest value over the 64 entries;
+* the entry of M = (3I - P)/2 as ``round(3I - P, 1)``, with 3I = 24576 counts on the diagonal;
+* for each row, the sum of ``|P_re| + |P_im|`` over its eight entries, and whether the largest row
+  sum reaches 24576 (3.0).
+
+The start X0 is the identity (2048 counts on the diagonal) at a first RBG. Otherwise it is the
+carrier's stored X shifted by ``d = (h - h_prev)/2`` bits, where h_prev was stored with that X: a
+left shift with saturation when d > 0, ``round(x, -d)`` when d < 0. This keeps the stored X the
+same whitening matrix in the new scale, since X scales with 2^(e/2).
+
+With the cap c, the threshold t and the update count u starting at 0, the sequencer runs:
+
+1. If u equals c, stop with the converged flag clear.
+2. Compute T (square) and P with its deviation, M and row sums (check).
+3. If X0 was a warm start, this is the first check of the RBG and the largest row sum reaches 3,
+   write the identity into the iterate, set the restart flag and go to step 2. The restart is not
+   counted as an update.
+4. If the largest deviation is below t, stop with the converged flag set.
+5. Compute the new X (update), add 1 to u and go to step 1.
+
+A cap of 0 therefore outputs X0 with no product at all. A threshold of 0 never converges, and a
+threshold above 40960 always converges at the first check.
+
+Stability
+~~~~~~~~~
+
+Started from the identity, or from any X0 that commutes with R', the iteration converges when
+every eigenvalue of R' X0^2 lies in (0, 3). From the identity this holds, because the eigenvalues
+of R' are below 2.5, and the error of each eigen-component is squared, roughly, at each update.
+
+A warm start has two further failure modes. First, its R' X0^2 can have an eigenvalue of 3 or
+more when the covariance changes between RBGs: a white covariance followed by one interferer equal
+on all ports (eigenvalues 8 and 1) gives 8, which the update multiplies by (3 - 8)/2 and drives into
+saturation. The largest absolute row sum of P bounds every eigenvalue of P, so the row-sum test of
+step 3 restarts such an RBG from the identity. The test is conservative and can also restart a
+start that would have converged.
+
+Second, an error component E_ij of X0 that does not commute with R' is multiplied at each update
+by about (1 - sqrt(lambda_i/lambda_j))/2 in the eigenbasis of R'. It grows wherever the eigenvalue
+ratio of R' exceeds 9. The diagonal load bounds the ratio: with a load of at least one eighth of
+the largest eigenvalue of 2^-e Rs, the ratio stays below 9 and a warm start converges. With a
+smaller load and a strong interferer, the block stops at the cap with the converged flag clear,
+and the reference model gives the same X bit for bit. This is the behaviour the requirements
+prescribe, so it is not corrected in hardware. ``model/test_nice_model.py`` shows both sides of the
+boundary.
+
+First RBG rule
+~~~~~~~~~~~~~~
+
+An RBG is a first RBG of its carrier, with Rs = R and X0 = I, when any of these holds:
+
+* its index is 0;
+* its index is not the carrier's previous accepted index plus one;
+* it is the carrier's first RBG since a core reset;
+* ``stream_in`` dropped an RBG of that carrier since the carrier's previous accepted RBG.
+
+An RBG that is not first is warm-started.
+
+Memories
+--------
+
+Each memory is a ``fakeram7_64x256`` (64 words of 256 bits, one port, no write mask) behind the
+wrapper ``sram_64x256``, whose read data is registered beside the macro, so data read in cycle t is
+usable in cycle t + 2. A bank is read or written at most once per cycle.
+
+Wide entries occupy 64 bits (real part in bits 31:0, imaginary in 63:32) and the wide entry with
+flat index f lies in word f/4 at bit 64(f mod 4). A matrix row of 16-bit entries occupies one word
+with column j in bits 32j+31:32j (real part low). RE buffer words use the input beat's packing.
+
+======  =========  ========================================================
+Bank    Words      Contents
+======  =========  ========================================================
+RE 0/1  0 to 47    elements of one RBG, element k in word k
+R       0 to 8     R, wide format
+R       16 to 23   R' rows 0 to 7
+S       0 to 8     Rs of carrier 0, wide format
+S       16 to 24   Rs of carrier 1, wide format
+S       32 to 39   M rows 0 to 7
+X       0 to 7     warm-start X of carrier 0
+X       8 to 15    warm-start X of carrier 1
+X       16 to 23   iterate (odd updates)
+X       24 to 31   square (when the iterate is in bank T)
+T       0 to 7     square (when the iterate is in bank X)
+T       8 to 15    iterate (X0 and even updates)
+======  =========  ========================================================
+
+X0 goes to the iterate region of bank T. Each update reads the iterate from one bank and writes
+the new iterate to the other, and the square always goes to the bank that does not hold the
+iterate, so no product reads the bank it writes. The check product reads R' from bank R and the
+square, and writes M to bank S. A restart writes the identity into the iterate region in use. The
+warm start h_prev and the valid flag of each carrier are held in sequencer registers.
+
+Schedule
+--------
+
+The MAC array has LANES lanes. Each lane multiplies two complex 16-bit operands (four real 16x16
+products) and adds the complex result into a pair of 40-bit accumulators. The accumulator update
+``acc <= first ? p : acc + p`` closes in one cycle. The multiplier is pipelined ahead of it, and
+rounding follows in ``matrix_post``, so neither is in the loop.
+
+Entries are dealt to the lanes as a flat list. In pass q, lane l computes entry qL + l of the list
+(L = LANES), and lanes whose entry lies past the end of the list are idle.
+
+* R formation: the list is the 36 upper-triangle entries. Each pass reads RE words 0 to n-1, one
+  per cycle, and every lane picks its two ports from the broadcast word. It takes ceil(36/L) x n
+  cycles.
+* Products: the list is the 64 entries of C in row-major order. Each pass reads B rows 0 to 7, one
+  per cycle, and each lane takes B[k][j] for its column j and A[i][k] for its row i. A pass spans
+  at most two rows of C, so two row registers hold those rows of A. They are loaded ahead of a pass
+  that needs a new row, in stall cycles when A lies in the bank that B is read from. A product takes
+  ceil(64/L) x 8 cycles plus those loads.
+
+The operand registers that carry the RE word and the A rows to the lanes are duplicated for each
+pair of lanes, so no net fans out to more than two lanes. ``matrix_post`` takes the L results of a
+pass in one cycle and processes them one per cycle while the next pass accumulates, which is
+possible because a pass lasts at least eight cycles and L is at most six.
+
+Cycle counts
+~~~~~~~~~~~~
+
+The table gives the cycles of each step at LANES = 4 as measured by the testbench's sustained
+workload; the model's cycle formula (``model/nice_model.py``, ``cycles``) gives the other lane
+counts and is checked against the RTL by the testbench.
+
+.. include:: schedule_table.rst
+
+Throughput requirement: one instance covers 138 RBGs per 0.5 ms slot, 3,623 cycles each. The goal
+is a mean of at most 1,812 cycles per 48-element RBG on the sustained workload (cap 3,
+warm-started, both carriers).
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (1.0 GHz) clocks everything except the APB slave and its configuration registers,
+which run on ``apb_pclk`` (100 MHz). The two clocks are asynchronous.
+
+Each reset input is active low and may be asserted asynchronously. It passes a two-flop
+``reset_synchronizer`` in its own domain, so the domain enters reset two edges of its clock after
+the pin falls and leaves it two edges after the pin rises. A reset must be held for at least three
+cycles of its domain's clock. All other flops reset synchronously, because no ASAP7 scan flop has
+an asynchronous reset.
+
+===============================  ======================================================================
+Crossing                         Scheme
+===============================  ======================================================================
+configuration, APB to core       The registers stay in the APB domain. One APB cycle after a write
+                                 changes them, a toggle flips. The core synchronizes the toggle and,
+                                 on each change, copies all four registers into its shadow registers.
+                                 The sequencer copies the shadows at an RBG start only.
+configuration during APB reset   While the core sees the synchronized APB reset, it loads the shadows
+                                 with the reset values and samples nothing from the APB domain.
+configuration after core reset   The core copies the registers once after its reset ends, and starts
+                                 no RBG in the 32 cycles after the reset, so that a write that met the
+                                 copy is followed by its toggle first.
+status read, core to APB         Four-phase request and acknowledge levels through bit synchronizers.
+                                 On a rising request the core copies its status into a hold register
+                                 and then raises the acknowledge; it lowers the acknowledge after the
+                                 request falls. The hold register has no reset.
+status during a core reset       The core's reset indication is stretched to 32 core cycles after the
+                                 reset ends and synchronized into the APB domain. A status read that
+                                 sees it ends at once with an error. After a core reset the core
+                                 ignores the request until it has seen it low.
+===============================  ======================================================================
+
+Because the hold register keeps its value through a core reset and the core does not copy into it
+again until the request has fallen, a status read that has already seen the acknowledge returns the
+complete snapshot even if a core reset lands during its last APB cycles. A read that sees the reset
+indication first ends with ``apb_pslverr``.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other domain running.
+
+Core reset alone: ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second core edge after
+``core_rst_n`` falls until the second edge after it rises. An RBG being received or processed is
+dropped and an output transfer in progress is abandoned. The smoother state and warm start of
+both carriers become invalid, so each carrier's next RBG is a first RBG. The status counters clear.
+APB writes complete normally, and the core copies the configuration after its reset ends. APB
+status reads end with ``apb_pslverr`` while the stretched reset indication is seen.
+
+APB reset alone: ``apb_pready`` stays low and no APB transfer completes. The configuration
+registers return to their reset values, and the core loads the same values into its shadows while
+it sees the reset, so the next RBG that starts uses them. An RBG in flight keeps the configuration
+it started with. The streams continue.
+
+Clock gating and idle
+---------------------
+
+Each unit is clocked through its own ``clock_gate`` (ICG cell, test enable on ``scan_en``). The
+domain's synchronized reset is ORed into every enable of that domain, because the flops reset
+synchronously and need clock edges while reset is asserted. Synchronizers and the enable logic run
+on the free-running clocks.
+
+==============  ===================================================================
+Unit            Gate opens when
+==============  ===================================================================
+stream_in       ``s_axis_tvalid`` is high or a buffer is handed over or released
+mac_array       R formation or a product is in progress
+matrix_post     results of R formation or a product are in its pipeline
+smoother        smoothing is in progress
+scaler          scaling is in progress
+sequencer       an RBG is waiting or in progress, or a status or configuration copy
+stream_out      an output beat is loaded or held
+apb_regs        ``apb_psel`` is high or a crossing is pending
+matrix banks    the bank is read or written, and the cycle after
+==============  ===================================================================
+
+The SRAM chip enables are low when no access is made. Idle means ``s_axis_tvalid`` low and the APB
+quiet, with no RBG pending. Idle standard-cell power must be at most 15% of the sustained
+workload's.
+
+Scan
+----
+
+Every flop but the first stage of each synchronizer is a scan flop on one of nine chains: chains 0
+to 7 hold the ``core_clk`` flops and chain 8 the ``apb_pclk`` flops, with ``scan_in[k]`` and
+``scan_out[k]`` as ends. No chain ends on a synchronizer's first stage. The RTL declares the scan
+ports and ties ``scan_out`` low. The flow swaps flops for SDFH cells and stitches them by location.
+
+In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 100 MHz. ``scan_en``
+opens every clock gate, and ``scan_mode`` holds the outputs of the reset synchronizers inactive,
+so no flop is reset while shifting. SDFH has only an inverting output, so each chain inverts the
+data at every stage.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.2:1, width to height, sized for 52% utilization (standard cells with
+scan, plus macros). At RTL freeze the outline is set from the synthesized area. The six SRAMs
+(33.25 x 46.8 um, all 521 signal pins on the left edge on M4) stand in two rows along the north and
+south core edges, flush with them, with their pin edges facing the logic they serve and ``rd_out``
+toward the centre band:
+
+==========  ====================  ===========  ==========================
+Macro       Position              Orientation  Pin edge faces
+==========  ====================  ===========  ==========================
+RE 0        north-west corner     MY           east
+RE 1        south-west corner     R180         east
+bank R      north, after RE 0     R0           west, toward RE 0
+bank S      north, after bank R   MY           east
+bank X      south, after RE 1     MX           west, toward RE 1
+bank T      south, after bank X   R180         east
+==========  ====================  ===========  ==========================
+
+Each pin edge has its own channel of at least 20 um, and two pin edges that face each other share
+one of at least 40 um. The hold buffers of the SRAM inputs (about five for each pin) go on the band
+side of the channels. The MAC lanes, their operand registers and ``matrix_post`` occupy the centre
+band, ``stream_in`` the west end and ``stream_out`` and ``apb_regs`` the east end.
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, which reaches the M1 rails through
+M2 followpins and straps on the layers between, and the SRAMs' M4 supply pins through M5 straps
+over them. The static IR drop must be at most 2% per rail, with 3 mW for each SRAM.
+
+Pins are placed by interface: ``s_axis_*`` on the west edge, ``m_axis_*`` on the east edge,
+``apb_*``, both clocks and both resets on the north edge, and ``scan_*`` on the south edge.
