@@ -49,7 +49,7 @@ Quantity                  Format       Width                    Range in normal 
 Residual element y        Q0.15        16 + 16 bits             [-1, 1)
 Lane accumulator          Q9.30        40 + 40 bits             below 2^37 in magnitude
 R and Rs, wide format     Q9.22        32 + 32 bits             below 96 (diagonal), never saturates
-Trace of Rs               unsigned     32 bits                  below 3 x 2^30 counts
+Trace of Rs               unsigned     32 bits                  at most 3 x 2^30 counts
 R'                        Q2.13        16 + 16 bits             trace in [0.5, 2) before the load
 load                      Q2.13        12 bits, unsigned        [0, 0.5)
 X, X0 and warm start      Q4.11        16 + 16 bits             [-16, 16)
@@ -168,6 +168,22 @@ smaller load and a strong interferer, the block stops at the cap with the conver
 and the reference model gives the same X bit for bit. This is the behaviour the requirements
 prescribe, so it is not corrected in hardware. ``model/test_nice_model.py`` shows both sides of the
 boundary.
+
+One eighth is the edge of stability, not a margin: near a ratio of 9 an error neither grows nor
+shrinks, and in the model a load of one eighth converged within cap 3 in 124 of 200 warm RBGs with
+a 9 dB interferer, against 200 of 200 at one quarter. Use a load of about one quarter of the
+largest eigenvalue where convergence within the cap matters. The rounding errors of a start from
+the identity do not commute with R' either, so with a very small load (0x040 or less) and a strong
+interferer even a first RBG stops unconverged.
+
+The load is added after scaling and does not follow the exponent. When e changes by 2 between
+RBGs of a carrier, the rescaled warm start sees R' X0^2 moved by up to (lambda + 4 load)/(lambda +
+load) on a rise. At the reset load (1/16), a fourfold power step starts near 2 and may need more
+than three updates; a load of 0x080 starts near 1.5 and converges.
+
+The check follows an update only when the cap has not been reached, so the X of the last allowed
+update goes out unchecked and its converged flag is clear even where that X is good. The next
+warm start of the carrier then checks it first.
 
 First RBG rule
 ~~~~~~~~~~~~~~
