@@ -77,8 +77,11 @@ tuser differs from the RBG's first beat         the RBG is dropped at that beat;
 A drop makes the carrier's next accepted RBG a first RBG. Beats discarded after a drop may belong
 to another RBG, which is then lost without being counted, and its carrier sees an index gap.
 
-``s_axis_tready`` is driven by a register. It is low during a core reset. Otherwise it is high
-while ``stream_in`` has a free RE buffer for the RBG being received, or is discarding. With both
+``s_axis_tready`` is a register gated by the synchronized core reset, so it is low during a core
+reset. Otherwise it is high while ``stream_in`` has a free RE buffer for the RBG being received, or
+is discarding. It falls one beat ahead, only when the beat at the port could be the last of its RBG
+and the other buffer is still full, so a well-formed RBG is always accepted whole; a faulty beat in
+the last position can cause a one-cycle bubble. With both
 RE buffers full, it stays low until the sequencer releases one, which happens when the R formation
 of the older RBG ends.
 
@@ -100,8 +103,10 @@ APB registers
 -------------
 
 APB3 transfers to the configuration registers complete in the access phase with no wait state.
-A read of ``STATUS`` waits for the core (about 6 APB cycles) and ends with an error while the core
-is in reset. Bits not listed read as zero and ignore writes.
+A read of ``STATUS`` waits for the core handshake (five APB cycles in all, sometimes six, at
+1.0 GHz and 100 MHz) and ends with an error while the core is in reset. An RBG counts as output
+when its eighth beat is loaded into the output register. Bits not listed read as zero and ignore
+writes. Every configuration write flips the crossing toggle, even when the value is unchanged.
 
 =======  ============  ======  =============  ================================================================
 Offset   Register      Access  Reset          Fields
@@ -110,8 +115,8 @@ Offset   Register      Access  Reset          Fields
 0x004    ``SMOOTH``    RW      0x00000002     3:0 smoother shift s
 0x008    ``LOAD``      RW      0x00000200     11:0 diagonal load, Q2.13 (0x200 is 1/16)
 0x00C    ``THRESH``    RW      0x00000100     15:0 convergence threshold, Q2.13 (0x100 is 1/32)
-0x010    ``CAP``       RW      0x00000003     3:0 iteration cap; a write above 8 stores 8
-0x014    ``STATUS``    RO      0x00000000     15:0 RBGs completed (wraps), 23:16 RBGs dropped (saturates at
+0x010    ``CAP``       RW      0x00000003     3:0 iteration cap; a value above 8 in bits 3:0 stores 8
+0x014    ``STATUS``    RO      0x00000000     15:0 RBGs output (wraps), 23:16 RBGs dropped (saturates at
                                               255), 24 busy (an RBG is waiting or in progress)
 0x018    ``PARAMS``    RO      LANES          3:0 LANES, 11:8 scan chains (9)
 =======  ============  ======  =============  ================================================================
@@ -132,7 +137,10 @@ starts                                               starts at least 40 ns after
                                                      of old and new registers.
 Configuration change during an RBG                   The RBG keeps the configuration it started with.
 Two writes within one RBG                            The RBG that starts next uses the last value written.
-Status read during a core reset                      Ends at once with ``apb_pslverr`` and ``apb_prdata`` zero.
+Status read during a core reset                      Ends with ``apb_pslverr`` and ``apb_prdata`` zero, at once
+                                                     once the APB side sees the reset indication, that is from
+                                                     two to three APB cycles after the core reset starts; a read
+                                                     started earlier waits and then ends the same way.
 Core reset during a status read                      The read returns the complete snapshot taken before the
                                                      reset, or ends with ``apb_pslverr``; never partly changed
                                                      or cleared data without an error.
@@ -151,8 +159,9 @@ Transfer in the first core cycle after a core reset  ``s_axis_tready`` is high f
 ends                                                 ``core_rst_n`` rises; that beat is accepted as the first
                                                      beat of an RBG. No RBG starts processing in the 32 cycles
                                                      after the reset.
-APB access in the first APB cycle after an APB       Completes normally from the second APB edge after
-reset ends                                           ``apb_presetn`` rises.
+APB access in the first APB cycle after an APB       Completes normally when its setup phase starts after the
+reset ends                                           second APB edge after ``apb_presetn`` rises; a setup phase
+                                                     in the last reset cycle gets one wait state.
 Beat while the core enters reset                     Beats accepted in the two core cycles before the
                                                      synchronized reset takes effect are dropped with their RBG.
 ===================================================  ==========================================================
@@ -163,5 +172,10 @@ Integration notes
 * Both resets may be asserted asynchronously. Hold each low for at least three cycles of its
   clock, with the clock running.
 * ``scan_en`` and ``scan_mode`` must be low in functional operation.
+* The configuration crossing relies on ``core_clk`` being several times faster than ``apb_pclk``
+  (tested at 1.0 GHz against 100 MHz, and at equal clocks of 100 MHz). With the core slower than the
+  APB clock, an APB reset can overtake a pending toggle.
+* ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are each a register ANDed with the
+  synchronized reset of its domain.
 * The output delay budget assumes the combiner registers ``m_axis_*`` within 500 ps of the clock
   edge; the input budget assumes the channel estimator drives ``s_axis_*`` 400 ps after it.

@@ -235,9 +235,13 @@ Schedule
 --------
 
 The MAC array has LANES lanes. Each lane multiplies two complex 16-bit operands (four real 16x16
-products) and adds the complex result into a pair of 40-bit accumulators. The accumulator update
-``acc <= first ? p : acc + p`` closes in one cycle. The multiplier is pipelined ahead of it, and
-rounding follows in ``matrix_post``, so neither is in the loop.
+products) and adds the complex result into a pair of 40-bit accumulators. A read issued in cycle c
+gives data in c + 2, which the operand registers of each lane pair take. The lane then has five
+stages: operand select, two 16x8 halves of each real product, the sum of the halves, the complex
+combine, and the accumulate, so the accumulators hold the pass's sum at the end of c + 7. The
+accumulator update ``acc <= (first ? 2^(k-1) : acc) + p`` closes in one cycle (one 2:1 multiplexer
+and one 40-bit adder). Seeding the first product with half the weight of the rounding shift k gives
+exactly the round half up of the specification, so ``matrix_post`` only shifts and saturates.
 
 Entries are dealt to the lanes as a flat list. In pass q, lane l computes entry qL + l of the list
 (L = LANES), and lanes whose entry lies past the end of the list are idle.
@@ -247,23 +251,54 @@ Entries are dealt to the lanes as a flat list. In pass q, lane l computes entry 
   cycles.
 * Products: the list is the 64 entries of C in row-major order. Each pass reads B rows 0 to 7, one
   per cycle, and each lane takes B[k][j] for its column j and A[i][k] for its row i. A pass spans
-  at most two rows of C, so two row registers hold those rows of A. They are loaded ahead of a pass
-  that needs a new row, in stall cycles when A lies in the bank that B is read from. A product takes
-  ceil(64/L) x 8 cycles plus those loads.
+  at most two rows of C, so two row registers hold those rows of A. For the square, A and B are the
+  same matrix in the same bank, so a pass reads its B rows in an order that ends with the A row
+  that the next pass needs, and the row register takes that word as it passes. No product stalls
+  for a row load, and a product takes ceil(64/L) x 8 cycles of issue.
 
-The operand registers that carry the RE word and the A rows to the lanes are duplicated for each
-pair of lanes, so no net fans out to more than two lanes. ``matrix_post`` takes the L results of a
-pass in one cycle and processes them one per cycle while the next pass accumulates, which is
-possible because a pass lasts at least eight cycles and L is at most six.
+The two A row registers are held once, centrally. Each lane pair registers its own copy of the
+broadcast RE word and of the two A entries of the current column, so no operand net drives more
+than two lanes. ``matrix_post`` captures the L results of a pass in one cycle and rounds one entry
+per cycle while the next pass accumulates, which is possible because a pass lasts at least eight
+cycles and L is at most six.
+
+The next product starts issuing right after the previous one and waits only for the rows it needs.
+The update is issued before the check's result is known and is abandoned when the check passes or
+restarts the RBG. The output reads X after the last update has written all eight rows, one row
+every two cycles at most, and reads a row again if ``stream_out`` is still full.
 
 Cycle counts
 ~~~~~~~~~~~~
 
-The table gives the cycles of each step at LANES = 4 as measured by the testbench's sustained
-workload; the model's cycle formula (``model/nice_model.py``, ``cycles``) gives the other lane
-counts and is checked against the RTL by the testbench.
+With PR = ceil(36/L), P = ceil(64/L), pR = 35 - L(PR - 1), p = 63 - L(P - 1) and s = 1 for L of 5
+or more (else 0), each step takes the cycles below, counted from its first issue cycle to the next
+step's. The model's ``cycles`` function gives the same sum, and the sustained workload of the
+testbench fails when the measured mean differs from it by more than 5%.
 
-.. include:: schedule_table.rst
+=============================================  ========================  =============
+Step                                           Cycles                    LANES = 4
+=============================================  ========================  =============
+R formation                                    PR x n                    432
+R drain (RE buffer released in its 4th cycle)  12 + pR                   15
+smoothing                                      9 first, 17 warm          17
+trace drain                                    6                         6
+scaling                                        40                        40
+scaling drain                                  5                         5
+start (X0)                                     8 identity, 19 warm       19
+first square, after start or restart           8P                        128
+check                                          8P + 4 + p                135
+update that continues                          8P + 7 + p                138
+update abandoned (converged or restart)        15 + p                    18
+square after an update                         8P + 4 + p + s            135
+restart                                        8                         8
+output after start or an abandoned update      18                        18
+output after an update that hit the cap        18 + 2 ceil((11 + p)/2)   32
+finish                                         1                         1
+=============================================  ========================  =============
+
+A warm RBG of 48 elements that reaches cap 3 without converging therefore takes 3,348, 2,333,
+1,784, 1,519 and 1,284 cycles at LANES = 2, 3, 4, 5 and 6. A first RBG is 19 cycles shorter.
+Back-to-back RBGs add one idle cycle between them.
 
 Throughput requirement: one instance covers 138 RBGs per 0.5 ms slot, 3,623 cycles each. The goal
 is a mean of at most 1,812 cycles per 48-element RBG on the sustained workload (cap 3,

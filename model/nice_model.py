@@ -212,6 +212,7 @@ def iterate(scaled, start, warm, cap, threshold):
     converged = False
     deviations = []
     row_sums = []
+    path = []
     while updates < cap:
         while True:
             square = multiply(x, x, SQUARE_SHIFT)
@@ -221,21 +222,25 @@ def iterate(scaled, start, warm, cap, threshold):
             deviation, update, row_sum = post_check(check)
             deviations.append(deviation)
             row_sums.append(row_sum)
+            path += ["square", "check"]
 
             # restart a failing warm start
             if warm and checks == 1 and row_sum >= RESTART_ROW_SUM:
                 x = identity(ONE_X)
                 restart = True
+                path += ["abandon", "restart"]
                 continue
             break
 
         if deviation < threshold:
             converged = True
+            path.append("abandon")
             break
 
         x = multiply(x, update, UPDATE_SHIFT)
         products += 1
         updates += 1
+        path.append("update")
     return {
         "X": x,
         "iterations": updates,
@@ -245,6 +250,7 @@ def iterate(scaled, start, warm, cap, threshold):
         "checks": checks,
         "deviations": deviations,
         "row_sums": row_sums,
+        "path": path,
     }
 
 
@@ -397,7 +403,8 @@ class NiceModel:
             "h": shift,
             "exponent": exponent,
             "config": config,
-            "cycles": cycles(self.lanes, len(elements), result["products"], result["restart"]),
+            "path": result["path"],
+            "cycles": cycles(self.lanes, len(elements), first, result["path"]),
             "R_upper": covariance,
             "Rs_upper": smoothed,
             "R": hermitian(covariance),
@@ -416,43 +423,43 @@ class NiceModel:
         return beats
 
 
-# per-step overheads in cycles
-READ_LATENCY = 2
-MULTIPLY_STAGES = 2
-ACCUMULATE_STAGES = 1
-EXPONENT_STAGES = 1
-WIDE_WORDS = 9
-MATRIX_ROWS = 8
-ROW_LOAD_STALLS = 8
-OUTPUT_STAGES = 1
-
-
 def ceiling_divide(numerator, denominator):
     return -(-numerator // denominator)
 
 
-def cycles(lanes: int, n: int, products: int, restart: bool = False) -> int:
-    # Add one cycle per lane after the last pass, because matrix_post takes the lane results one
-    # per cycle.
-    drain = READ_LATENCY + MULTIPLY_STAGES + ACCUMULATE_STAGES + lanes
+# schedule of one RBG, cycle by cycle as the sequencer issues it
 
-    formation = ceiling_divide(36, lanes) * n + drain
+def cycles(lanes: int, n: int, first: bool, path: list[str]) -> int:
+    passes_r = ceiling_divide(36, lanes)
+    passes = ceiling_divide(64, lanes)
+    last_r = 35 - lanes * (passes_r - 1)
+    last = 63 - lanes * (passes - 1)
+    skew = 1 if lanes >= 5 else 0
 
-    # Count bank S twice, because smoothing reads and writes it.
-    smoothing = 2 * WIDE_WORDS + READ_LATENCY
+    # formation, its drain and the smoothing
+    total = passes_r * n + 12 + last_r
+    total += (9 if first else 17) + 6
 
-    scaling = WIDE_WORDS + READ_LATENCY + EXPONENT_STAGES + MATRIX_ROWS
-    start = MATRIX_ROWS + READ_LATENCY
+    # scaling and the start
+    total += 40 + 5
+    total += 8 if first else 19
 
-    # Stall only for the row loads of the square, because only the square reads A and B from one
-    # bank.
-    squares = (products + 2) // 3
-    iteration = products * (ceiling_divide(64, lanes) * 8 + drain) + squares * ROW_LOAD_STALLS
-    if restart:
-        iteration += MATRIX_ROWS
+    # products in issue order
+    previous = None
+    for step in path:
+        if step == "square":
+            total += 8 * passes + (4 + last + skew if previous == "update" else 0)
+        elif step == "check":
+            total += 8 * passes + 4 + last
+        elif step == "update":
+            total += 8 * passes + 7 + last
+        elif step == "abandon":
+            total += 15 + last
+        elif step == "restart":
+            total += 8
+        previous = step
 
-    # Allow a read and a write of bank X for every row, because the warm-start copy can stay in
-    # that bank.
-    output = 2 * MATRIX_ROWS + READ_LATENCY + OUTPUT_STAGES
-
-    return formation + smoothing + scaling + start + iteration + output
+    # Wait for the last update's rows before the output.
+    wait = 11 + last if previous == "update" else 0
+    total += 2 * ceiling_divide(wait, 2) + 18 + 1
+    return total

@@ -559,12 +559,17 @@ def test_status_counters(report):
 # check schedule estimate
 
 def test_cycle_estimate(report):
+    capped = ["square", "check", "update"] * 3
     targets = {2: 3310, 3: 2300, 4: 1760, 6: 1220}
-    for lanes, target in targets.items():
-        estimate = cycles(lanes, 48, 9)
-        assert abs(estimate - target) <= 0.15 * target
-        report(f"cycles: LANES {lanes}, cap 3, estimate {estimate}, planned {target}")
-    assert cycles(4, 48, 9) <= 1812
-    assert cycles(4, 12, 9) < cycles(4, 48, 9)
-    assert cycles(4, 48, 11, restart=True) > cycles(4, 48, 9)
-    assert cycles(5, 48, 9) < cycles(4, 48, 9)
+    schedule = {2: 3348, 3: 2333, 4: 1784, 5: 1519, 6: 1284}
+    for lanes, measured in schedule.items():
+        estimate = cycles(lanes, 48, False, capped)
+        assert estimate == measured
+        if lanes in targets:
+            assert abs(estimate - targets[lanes]) <= 0.15 * targets[lanes]
+        report(f"cycles: LANES {lanes}, cap 3, formula {estimate}, sequencer {measured}")
+    assert cycles(4, 48, False, capped) <= 1812
+    assert cycles(4, 48, True, capped) == cycles(4, 48, False, capped) - 19
+    assert cycles(4, 12, False, capped) < cycles(4, 48, False, capped)
+    restarted = ["square", "check", "abandon", "restart"] + capped
+    assert cycles(4, 48, False, restarted) > cycles(4, 48, False, capped)

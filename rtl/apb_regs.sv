@@ -43,13 +43,13 @@ module apb_regs #(
 
   // APB domain
   logic        apb_gated_clk;
-  logic        pready_reg;
-  logic        pslverr_reg;
-  logic [31:0] prdata_reg;
-  logic [3:0]  smooth_reg;
-  logic [11:0] load_reg;
-  logic [15:0] threshold_reg;
-  logic [3:0]  cap_reg;
+  logic        ready_response;
+  logic        error_response;
+  logic [31:0] read_response;
+  logic [3:0]  smooth_setting;
+  logic [11:0] load_setting;
+  logic [15:0] threshold_setting;
+  logic [3:0]  cap_setting;
   logic        write_done;
   logic        config_toggle;
   logic        status_request;
@@ -119,10 +119,10 @@ module apb_regs #(
   always_comb begin
     case (word)
       WORD_ID:        read_value = IDENTIFIER;
-      WORD_SMOOTH:    read_value = {28'd0, smooth_reg};
-      WORD_LOAD:      read_value = {20'd0, load_reg};
-      WORD_THRESHOLD: read_value = {16'd0, threshold_reg};
-      WORD_CAP:       read_value = {28'd0, cap_reg};
+      WORD_SMOOTH:    read_value = {28'd0, smooth_setting};
+      WORD_LOAD:      read_value = {20'd0, load_setting};
+      WORD_THRESHOLD: read_value = {16'd0, threshold_setting};
+      WORD_CAP:       read_value = {28'd0, cap_setting};
       WORD_PARAMS:    read_value = {20'd0, SCAN_CHAINS, 4'd0, 4'(LANES)};
       default:        read_value = '0;
     endcase
@@ -132,31 +132,31 @@ module apb_regs #(
   // The response is registered one cycle ahead, in the setup phase, so the access phase
   // completes without a wait state and every APB output comes from a flop. A STATUS read
   // holds the response until the core acknowledges or its reset indication is seen.
-  assign transfer_end = apb_psel & apb_penable & pready_reg;
+  assign transfer_end = apb_psel & apb_penable & ready_response;
 
   always_ff @(posedge apb_gated_clk) begin
     if (apb_rst) begin
-      pready_reg <= 1'b0;
-      pslverr_reg <= 1'b0;
-      prdata_reg <= '0;
+      ready_response <= 1'b0;
+      error_response <= 1'b0;
+      read_response <= '0;
       status_request <= 1'b0;
     end else if (transfer_end) begin
-      pready_reg <= 1'b0;
-      pslverr_reg <= 1'b0;
-    end else if (apb_psel && !pready_reg) begin
+      ready_response <= 1'b0;
+      error_response <= 1'b0;
+    end else if (apb_psel && !ready_response) begin
       if (!status_read) begin
-        pready_reg <= 1'b1;
-        pslverr_reg <= access_error;
-        prdata_reg <= read_value;
+        ready_response <= 1'b1;
+        error_response <= access_error;
+        read_response <= read_value;
       end else if (status_request && status_ack_seen) begin
-        pready_reg <= 1'b1;
-        pslverr_reg <= 1'b0;
-        prdata_reg <= {7'd0, hold_busy, hold_dropped, hold_completed};
+        ready_response <= 1'b1;
+        error_response <= 1'b0;
+        read_response <= {7'd0, hold_busy, hold_dropped, hold_completed};
         status_request <= 1'b0;
       end else if (core_reset_seen) begin
-        pready_reg <= 1'b1;
-        pslverr_reg <= 1'b1;
-        prdata_reg <= '0;
+        ready_response <= 1'b1;
+        error_response <= 1'b1;
+        read_response <= '0;
         status_request <= 1'b0;
       end else if (!status_ack_seen) begin
         status_request <= 1'b1;
@@ -165,42 +165,43 @@ module apb_regs #(
   end
 
   // Hold APB outputs low in reset
-  assign apb_pready = pready_reg & ~apb_rst;
-  assign apb_pslverr = pslverr_reg;
-  assign apb_prdata = prdata_reg;
+  assign apb_pready = ready_response & ~apb_rst;
+  assign apb_pslverr = error_response;
+  assign apb_prdata = read_response;
 
-  // Write the configuration
+  // Limit the cap
   assign cap_written = (apb_pwdata[3:0] > 4'd8) ? 4'd8 : apb_pwdata[3:0];
 
+  // Write the configuration
   always_ff @(posedge apb_gated_clk) begin
     if (apb_rst) begin
-      smooth_reg <= SMOOTH_RESET;
-      load_reg <= LOAD_RESET;
-      threshold_reg <= THRESHOLD_RESET;
-      cap_reg <= CAP_RESET;
+      smooth_setting <= SMOOTH_RESET;
+      load_setting <= LOAD_RESET;
+      threshold_setting <= THRESHOLD_RESET;
+      cap_setting <= CAP_RESET;
       write_done <= 1'b0;
     end else begin
       write_done <= transfer_end & apb_pwrite & config_word;
       if (transfer_end && apb_pwrite) begin
         if (word == WORD_SMOOTH) begin
-          smooth_reg <= apb_pwdata[3:0];
+          smooth_setting <= apb_pwdata[3:0];
         end
         if (word == WORD_LOAD) begin
-          load_reg <= apb_pwdata[11:0];
+          load_setting <= apb_pwdata[11:0];
         end
         if (word == WORD_THRESHOLD) begin
-          threshold_reg <= apb_pwdata[15:0];
+          threshold_setting <= apb_pwdata[15:0];
         end
         if (word == WORD_CAP) begin
-          cap_reg <= cap_written;
+          cap_setting <= cap_written;
         end
       end
     end
   end
 
   // Flip the toggle after a write
-  // The toggle changes one APB cycle after the registers, so they are stable when the
-  // core sees the change.
+  // The toggle trails the registers by one APB cycle, so they are stable when the core
+  // sees it change.
   always_ff @(posedge apb_gated_clk) begin
     if (apb_rst) begin
       config_toggle <= 1'b0;
@@ -254,11 +255,7 @@ module apb_regs #(
     end
   end
 
-  // Copy the configuration
-  // The copy after reset waits until count 2, when the synchronizers, reset with the core,
-  // pass real values again.
-  assign config_copy = (toggle_sync ^ toggle_last) | (hold_count == 5'd2);
-
+  // Remember the last toggle
   always_ff @(posedge core_gated_clk) begin
     if (core_rst) begin
       toggle_last <= 1'b0;
@@ -267,6 +264,12 @@ module apb_regs #(
     end
   end
 
+  // Copy the configuration
+  // The copy after reset waits until count 2, when the synchronizers, reset with the core,
+  // pass real values again.
+  assign config_copy = (toggle_sync ^ toggle_last) | (hold_count == 5'd2);
+
+  // Load the shadows
   always_ff @(posedge core_gated_clk) begin
     if (core_rst || apb_reset_seen) begin
       cfg_smooth <= SMOOTH_RESET;
@@ -274,10 +277,10 @@ module apb_regs #(
       cfg_threshold <= THRESHOLD_RESET;
       cfg_cap <= CAP_RESET;
     end else if (config_copy) begin
-      cfg_smooth <= smooth_reg;
-      cfg_load <= load_reg;
-      cfg_threshold <= threshold_reg;
-      cfg_cap <= cap_reg;
+      cfg_smooth <= smooth_setting;
+      cfg_load <= load_setting;
+      cfg_threshold <= threshold_setting;
+      cfg_cap <= cap_setting;
     end
   end
 

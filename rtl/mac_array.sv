@@ -17,7 +17,7 @@ module mac_array #(
   input  logic                    row_load,
   input  logic [3:0]              row_source,
   input  logic                    row_parity,
-  input  logic                    row_from_operand,
+  input  logic                    row_bypass,
   input  logic [255:0]            re_data_0,
   input  logic [255:0]            re_data_1,
   input  logic [255:0]            bank_r_data,
@@ -36,6 +36,13 @@ module mac_array #(
   logic [DEPTH-1:0] activity;
   logic [LANES-1:0] lane_result_valid;
 
+  logic             row_write;
+  logic [3:0]       row_write_source;
+  logic             row_write_parity;
+  logic [255:0]     row_even;
+  logic [255:0]     row_odd;
+  logic [255:0]     arriving_row;
+
   // Track work in the pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,9 +60,45 @@ module mac_array #(
     .gated_clk(array_clk)
   );
 
+  // Load the row registers
+  // A row needed by the first product of a pass is loaded with that product and bypassed
+  // to it. A row taken from the last B word of a square pass is loaded after that product
+  // has picked its A entry from the old row.
+  always_ff @(posedge array_clk) begin
+    if (rst) begin
+      row_write <= 1'b0;
+    end else begin
+      row_write <= row_load;
+    end
+  end
+
+  always_ff @(posedge array_clk) begin
+    row_write_source <= row_source;
+    row_write_parity <= row_parity;
+  end
+
+  assign arriving_row = ({256{row_write_source[0]}} & bank_r_data)
+                      | ({256{row_write_source[1]}} & bank_s_data)
+                      | ({256{row_write_source[2]}} & bank_x_data)
+                      | ({256{row_write_source[3]}} & bank_t_data);
+
+  always_ff @(posedge array_clk) begin
+    if (row_write && !row_write_parity) begin
+      row_even <= arriving_row;
+    end
+  end
+
+  always_ff @(posedge array_clk) begin
+    if (row_write && row_write_parity) begin
+      row_odd <= arriving_row;
+    end
+  end
+
   // Build one operand group per lane pair
-  // Every group registers its own copy of the control, the broadcast word and both row
-  // registers from the bank buses, so that no operand net fans out to more than two lanes.
+  // Every group registers its own copy of the control, the broadcast word and the two A
+  // entries of the current column, so that no operand net fans out to more than two lanes.
+  // The flops are marked keep because the copies are identical and synthesis would
+  // otherwise merge them.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     logic         load_valid;
     logic         load_first;
@@ -65,37 +108,27 @@ module mac_array #(
     logic [5:0]   load_source;
     logic [2:0]   load_column;
     logic [6:0]   load_base;
-    logic         load_row;
-    logic [3:0]   load_row_source;
-    logic         load_parity;
-    logic         load_from_operand;
+    logic         load_bypass_even;
+    logic         load_bypass_odd;
 
     logic         operand_valid;
     logic         operand_first;
     logic         operand_last;
     logic         operand_product;
     logic [3:0]   operand_shift;
-    logic [2:0]   operand_column;
-    logic         operand_to_row;
-    logic         operand_parity;
 
     logic [255:0] operand_word;
-    logic [255:0] row_even;
-    logic [255:0] row_odd;
+    logic [31:0]  a_even;
+    logic [31:0]  a_odd;
 
     logic [255:0] selected_word;
-    logic [255:0] selected_row;
 
-    // Register the control one cycle ahead of the data
+    // Register the early control
     (* keep *) always_ff @(posedge array_clk) begin
       if (rst) begin
         load_valid <= 1'b0;
-        load_row <= 1'b0;
-        load_from_operand <= 1'b0;
       end else begin
         load_valid <= op_valid;
-        load_row <= row_load;
-        load_from_operand <= op_valid & row_from_operand;
       end
     end
 
@@ -107,21 +140,17 @@ module mac_array #(
       load_source <= op_source;
       load_column <= op_column;
       load_base <= op_base;
-      load_row_source <= row_source;
-      load_parity <= row_parity;
+      load_bypass_even <= row_load & row_bypass & ~row_parity;
+      load_bypass_odd <= row_load & row_bypass & row_parity;
     end
 
-    // Select the arriving words
+    // Select the arriving word
     assign selected_word = ({256{load_source[0]}} & re_data_0)
                          | ({256{load_source[1]}} & re_data_1)
                          | ({256{load_source[2]}} & bank_r_data)
                          | ({256{load_source[3]}} & bank_s_data)
                          | ({256{load_source[4]}} & bank_x_data)
                          | ({256{load_source[5]}} & bank_t_data);
-    assign selected_row = ({256{load_row_source[0]}} & bank_r_data)
-                        | ({256{load_row_source[1]}} & bank_s_data)
-                        | ({256{load_row_source[2]}} & bank_x_data)
-                        | ({256{load_row_source[3]}} & bank_t_data);
 
     (* keep *) always_ff @(posedge array_clk) begin
       if (load_valid) begin
@@ -129,22 +158,11 @@ module mac_array #(
       end
     end
 
-    // Load the row registers
-    // A row read beside the B word lands at the pass boundary. A row taken from the B word
-    // itself is copied one cycle later, after the last product of the pass has read the old row.
+    // Pick the A entries of this column
     (* keep *) always_ff @(posedge array_clk) begin
-      if (load_row && !load_parity) begin
-        row_even <= selected_row;
-      end else if (operand_to_row && !operand_parity) begin
-        row_even <= operand_word;
-      end
-    end
-
-    (* keep *) always_ff @(posedge array_clk) begin
-      if (load_row && load_parity) begin
-        row_odd <= selected_row;
-      end else if (operand_to_row && operand_parity) begin
-        row_odd <= operand_word;
+      if (load_valid) begin
+        a_even <= load_bypass_even ? arriving_row[32 * load_column +: 32] : row_even[32 * load_column +: 32];
+        a_odd <= load_bypass_odd ? arriving_row[32 * load_column +: 32] : row_odd[32 * load_column +: 32];
       end
     end
 
@@ -152,10 +170,8 @@ module mac_array #(
     (* keep *) always_ff @(posedge array_clk) begin
       if (rst) begin
         operand_valid <= 1'b0;
-        operand_to_row <= 1'b0;
       end else begin
         operand_valid <= load_valid;
-        operand_to_row <= load_from_operand;
       end
     end
 
@@ -164,8 +180,6 @@ module mac_array #(
       operand_last <= load_last;
       operand_product <= load_product;
       operand_shift <= load_shift;
-      operand_column <= load_column;
-      operand_parity <= load_parity;
     end
   end
 
@@ -184,10 +198,9 @@ module mac_array #(
       .operand_last   (g_pair[l / 2].operand_last),
       .operand_product(g_pair[l / 2].operand_product),
       .operand_shift  (g_pair[l / 2].operand_shift),
-      .operand_column (g_pair[l / 2].operand_column),
       .operand_word   (g_pair[l / 2].operand_word),
-      .row_even       (g_pair[l / 2].row_even),
-      .row_odd        (g_pair[l / 2].row_odd),
+      .a_even         (g_pair[l / 2].a_even),
+      .a_odd          (g_pair[l / 2].a_odd),
       .result_valid   (lane_result_valid[l]),
       .result_real    (result_real[40 * l +: 40]),
       .result_imag    (result_imag[40 * l +: 40])

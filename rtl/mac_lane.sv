@@ -13,16 +13,15 @@ module mac_lane #(
   input  logic         operand_last,
   input  logic         operand_product,
   input  logic [3:0]   operand_shift,
-  input  logic [2:0]   operand_column,
   input  logic [255:0] operand_word,
-  input  logic [255:0] row_even,
-  input  logic [255:0] row_odd,
+  input  logic [31:0]  a_even,
+  input  logic [31:0]  a_odd,
   output logic         result_valid,
   output logic [39:0]  result_real,
   output logic [39:0]  result_imag
 );
 
-  // Map a flat upper-triangle index to its row and column
+  // Map an upper-triangle index
   function automatic logic [5:0] upper_position(input logic [6:0] entry);
     logic [2:0] row;
     logic [6:0] start;
@@ -95,7 +94,7 @@ module mac_lane #(
   logic [39:0] accumulator_real;
   logic [39:0] accumulator_imag;
 
-  // Assign the entry of this lane at a pass start
+  // Assign the lane entry
   assign entry = select_base + 7'(INDEX);
   assign position = upper_position(entry);
 
@@ -118,9 +117,7 @@ module mac_lane #(
   end
 
   // Select the two operands
-  // Products take A from a row register and B from the broadcast word; R formation takes
-  // both ports from the broadcast residual word.
-  assign row_entry = lane_row[0] ? row_odd[32 * operand_column +: 32] : row_even[32 * operand_column +: 32];
+  assign row_entry = lane_row[0] ? a_odd : a_even;
   assign first_operand = operand_product ? row_entry : operand_word[32 * lane_row +: 32];
   assign second_operand = operand_word[32 * lane_column +: 32];
   assign accept = operand_valid & lane_active;

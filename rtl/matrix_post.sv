@@ -175,7 +175,6 @@ module matrix_post #(
   end
 
   // Form the update matrix and the deviation
-  // M = (3I - P)/2 rounded half up, d = I - P, with I = 8192 counts.
   assign diagonal = (round_entry[5:3] == round_entry[2:0]);
   assign three_minus_real = (diagonal ? 17'd24577 : 17'd1) - 17'($signed(round_real[15:0]));
   assign three_minus_imag = 17'd1 - 17'($signed(round_imag[15:0]));

@@ -83,7 +83,7 @@ module nice #(
   logic                    mac_row_load;
   logic [3:0]              mac_row_source;
   logic                    mac_row_parity;
-  logic                    mac_row_from_operand;
+  logic                    mac_row_bypass;
   logic                    result_valid;
   logic [LANES * 40 - 1:0] result_real;
   logic [LANES * 40 - 1:0] result_imag;
@@ -129,7 +129,7 @@ module nice #(
   logic [19:0]             out_user;
   logic                    out_full;
 
-  // Tie off the scan outputs until the chains are stitched
+  // Tie off the scan outputs
   assign scan_out = '0;
 
   // Synchronize the resets
@@ -284,7 +284,7 @@ module nice #(
     .mac_row_load        (mac_row_load),
     .mac_row_source      (mac_row_source),
     .mac_row_parity      (mac_row_parity),
-    .mac_row_from_operand(mac_row_from_operand),
+    .mac_row_bypass      (mac_row_bypass),
     .post_wide           (post_wide),
     .post_check          (post_check),
     .post_shift          (post_shift),
@@ -341,7 +341,7 @@ module nice #(
     .row_load        (mac_row_load),
     .row_source      (mac_row_source),
     .row_parity      (mac_row_parity),
-    .row_from_operand(mac_row_from_operand),
+    .row_bypass      (mac_row_bypass),
     .re_data_0       (re_data_0),
     .re_data_1       (re_data_1),
     .bank_r_data     (bank_r_data),

@@ -19,7 +19,7 @@ module scaler (
   output logic         out_commit
 );
 
-  // Map a flat upper-triangle index to its row and column
+  // Map an upper-triangle index
   function automatic logic [5:0] upper_position(input logic [5:0] entry);
     logic [2:0] row;
     logic [5:0] start_index;
@@ -35,7 +35,7 @@ module scaler (
   endfunction
 
   logic        scaler_clk;
-  logic [3:0]  activity;
+  logic [2:0]  activity;
 
   logic [4:0]  top;
   logic [4:0]  exponent_shift;
@@ -46,11 +46,7 @@ module scaler (
   logic        arrive_last;
   logic [31:0] widened [8];
 
-  logic        shift_valid;
-  logic [2:0]  shift_row;
-  logic [3:0]  shift_word;
-  logic        shift_last;
-  logic [16:0] shifted [8];
+  logic [15:0] halved [8];
 
   logic        round_valid;
   logic [2:0]  round_row;
@@ -69,7 +65,7 @@ module scaler (
     if (rst) begin
       activity <= '0;
     end else begin
-      activity <= {activity[2:0], read_valid};
+      activity <= {activity[1:0], read_valid};
     end
   end
 
@@ -81,7 +77,6 @@ module scaler (
   );
 
   // Pick the exponent from the trace
-  // h = b - 12 when that is odd, otherwise b - 13, and at least 1, with b the top set bit.
   always_comb begin
     top = 5'd0;
     for (int b = 0; b < 32; b++) begin
@@ -101,7 +96,7 @@ module scaler (
     end
   end
 
-  // Register the control one cycle ahead of the data
+  // Register the early control
   always_ff @(posedge scaler_clk) begin
     if (rst) begin
       arrive_valid <= 1'b0;
@@ -116,46 +111,28 @@ module scaler (
     arrive_last <= read_row_last;
   end
 
-  // Shift every part, keeping the rounding bit
+  // Shift and round every part
+  // The shift stops one bit short, and adding that bit rounds half up.
   for (genvar k = 0; k < 8; k++) begin : g_shift
     assign widened[k] = $signed(s_data[32 * k +: 32]) >>> (shift - 5'd1);
+    assign halved[k] = 16'((widened[k][16:0] + 17'd1) >> 1);
   end
 
   always_ff @(posedge scaler_clk) begin
     if (rst) begin
-      shift_valid <= 1'b0;
+      round_valid <= 1'b0;
     end else begin
-      shift_valid <= arrive_valid;
+      round_valid <= arrive_valid;
     end
   end
 
   always_ff @(posedge scaler_clk) begin
     if (arrive_valid) begin
-      shift_row <= arrive_row;
-      shift_word <= arrive_word;
-      shift_last <= arrive_last;
+      round_row <= arrive_row;
+      round_word <= arrive_word;
+      round_last <= arrive_last;
       for (int k = 0; k < 8; k++) begin
-        shifted[k] <= widened[k][16:0];
-      end
-    end
-  end
-
-  // Round half up
-  always_ff @(posedge scaler_clk) begin
-    if (rst) begin
-      round_valid <= 1'b0;
-    end else begin
-      round_valid <= shift_valid;
-    end
-  end
-
-  always_ff @(posedge scaler_clk) begin
-    if (shift_valid) begin
-      round_row <= shift_row;
-      round_word <= shift_word;
-      round_last <= shift_last;
-      for (int k = 0; k < 8; k++) begin
-        rounded[k] <= 16'((shifted[k] + 17'd1) >> 1);
+        rounded[k] <= halved[k];
       end
     end
   end

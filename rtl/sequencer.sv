@@ -49,7 +49,7 @@ module sequencer #(
   output logic         mac_row_load,
   output logic [3:0]   mac_row_source,
   output logic         mac_row_parity,
-  output logic         mac_row_from_operand,
+  output logic         mac_row_bypass,
 
   output logic         post_wide,
   output logic         post_check,
@@ -114,9 +114,9 @@ module sequencer #(
   localparam logic [3:0] BANK_X = 4'b0100;
   localparam logic [3:0] BANK_T = 4'b1000;
 
-  localparam logic [6:0] STEP = 7'(LANES);
+  localparam logic [6:0] PASS_SIZE = 7'(LANES);
 
-  // Words of Rs that hold the entries of each row of R'
+  // List the Rs words of each R' row
   function automatic logic [8:0] scale_words(input logic [2:0] row);
     case (row)
       3'd0: return 9'b000000011;
@@ -130,7 +130,7 @@ module sequencer #(
     endcase
   endfunction
 
-  // Find the lowest word of a mask at or above a position
+  // Find the next listed word
   function automatic logic [4:0] next_word(input logic [8:0] mask, input logic [3:0] from);
     logic [4:0] found;
     found = 5'd16;
@@ -142,17 +142,26 @@ module sequencer #(
     return found;
   endfunction
 
-  // Rescale one part of the warm start by 2^steps
-  // A left shift saturates, a right shift rounds half up.
+  // Prescale a warm-start part
+  // A right shift by k stops one bit short, so that the next cycle can round half up.
+  function automatic logic [15:0] prescale_part(input logic [15:0] value, input logic [4:0] steps);
+    logic [3:0] right;
+    right = 4'(5'd0 - steps);
+    if (steps[4]) begin
+      return 16'($signed(value) >>> (right - 4'd1));
+    end
+    return value;
+  endfunction
+
+  // Finish the rescale by 2^steps
+  // A left shift saturates, a right shift adds the rounding bit.
   function automatic logic [15:0] rescale_part(input logic [15:0] value, input logic [4:0] steps);
     logic [24:0] raised;
-    logic [3:0]  right;
-    logic [15:0] lowered;
+    logic [15:0] rounded;
     raised = 25'($signed(value)) << steps[3:0];
-    right = 4'(5'd0 - steps);
-    lowered = 16'($signed(17'($signed(value)) + (17'd1 << (right - 4'd1))) >>> right);
+    rounded = 16'($signed(17'($signed(value)) + 17'd1) >>> 1);
     if (steps[4]) begin
-      return lowered;
+      return rounded;
     end
     if (raised[24:15] == {10{1'b0}} || raised[24:15] == {10{1'b1}}) begin
       return raised[15:0];
@@ -215,7 +224,7 @@ module sequencer #(
   logic         tag_row_load;
   logic [3:0]   tag_row_source;
   logic         tag_row_parity;
-  logic         tag_row_from_operand;
+  logic         tag_row_bypass;
   logic         tag_smooth_valid;
   logic [3:0]   tag_smooth_word;
   logic         tag_smooth_last;
@@ -263,6 +272,7 @@ module sequencer #(
   logic [255:0] iterate_data;
   logic [255:0] identity_data;
   logic [255:0] rescaled_data;
+  logic [255:0] prescaled_data;
 
   logic [3:0]   write_request;
   logic [5:0]   write_address;
@@ -284,7 +294,7 @@ module sequencer #(
   logic         issue_row_load;
   logic [3:0]   issue_row_source;
   logic         issue_row_parity;
-  logic         issue_row_from_operand;
+  logic         issue_row_bypass;
   logic         issue_smooth;
   logic         issue_scale;
   logic         issue_scale_last;
@@ -306,7 +316,6 @@ module sequencer #(
   logic         start_rbg;
   logic         finish_rbg;
   logic         move_iterate;
-  logic         row_open;
 
   // Gate the sequencer clock
   // The tail keeps the clock open for the bank controls and tags to settle after the
@@ -359,12 +368,12 @@ module sequencer #(
 
   // Measure the current pass
   // A pass spans at most two rows of C and needs at most one new row of A.
-  assign next_base = pass_base + STEP;
+  assign next_base = pass_base + PASS_SIZE;
   assign final_pass = (next_base >= 7'd64);
   assign row_last = final_pass ? 3'd7 : 3'((next_base - 7'd1) >> 3);
   assign previous_row = 3'((pass_base - 7'd1) >> 3);
   assign new_row = (pass_base == 7'd0) | (row_last != previous_row);
-  assign next_row = (next_base + STEP >= 7'd64) ? 3'd7 : 3'((next_base + STEP - 7'd1) >> 3);
+  assign next_row = (next_base + PASS_SIZE >= 7'd64) ? 3'd7 : 3'((next_base + PASS_SIZE - 7'd1) >> 3);
   assign next_new_row = ~final_pass & (next_row != row_last);
 
   // Order the B rows of a square pass
@@ -389,12 +398,18 @@ module sequencer #(
 
   // Build the fixed rows
   assign identity_row = op[2:0];
+  // Select the row with constant slices, since a variable slice on the left reads back wrongly through Yosys.
   always_comb begin
     identity_data = '0;
-    identity_data[32 * identity_row +: 16] = 16'd2048;
+    for (int j = 0; j < 8; j++) begin
+      if (identity_row == 3'(j)) begin
+        identity_data[32 * j +: 16] = 16'd2048;
+      end
+    end
   end
 
   for (genvar k = 0; k < 16; k++) begin : g_rescale
+    assign prescaled_data[16 * k +: 16] = prescale_part(bank_x_data[16 * k +: 16], start_steps);
     assign rescaled_data[16 * k +: 16] = rescale_part(bank_write_data[16 * k +: 16], start_steps);
   end
 
@@ -402,7 +417,7 @@ module sequencer #(
   // Writes come from pipelines that cannot stall, so a write always wins its bank and a
   // read of that bank waits.
   assign identity_write = ((step == START) & first) | (step == RESTART);
-  assign output_accept = (step == OUTPUT) & tag_out_valid[2] & (tag_out_row[2] == out_row[2:0]) & ~out_row[3] & ~out_full & ~post_entry_valid & ~row_open;
+  assign output_accept = (step == OUTPUT) & tag_out_valid[2] & (tag_out_row[2] == out_row[2:0]) & ~out_row[3] & ~out_full;
 
   always_comb begin
     write_request = '0;
@@ -435,7 +450,7 @@ module sequencer #(
       write_address = ((step == RESTART) ? iterate_base : 6'd8) + 6'(identity_row);
     end else if (tag_start_valid[2]) begin
       write_enable = 8'hFF;
-      write_value = bank_x_data;
+      write_value = prescaled_data;
     end else if (rescale_now) begin
       write_enable = 8'hFF;
       write_value = rescaled_data;
@@ -449,7 +464,7 @@ module sequencer #(
     end
   end
 
-  // Check a product read against the rows still to be written
+  // Test a read against unwritten rows
   function automatic logic unwritten(input logic [3:0] bank, input logic [5:0] address,
                                      input logic [3:0] written_bank, input logic [2:0] written_block,
                                      input logic [3:0] written_count);
@@ -502,7 +517,7 @@ module sequencer #(
     issue_row_load = 1'b0;
     issue_row_source = b_bank;
     issue_row_parity = 1'b0;
-    issue_row_from_operand = 1'b0;
+    issue_row_bypass = 1'b0;
     issue_smooth = 1'b0;
     issue_scale = 1'b0;
     issue_scale_last = 1'b0;
@@ -531,7 +546,7 @@ module sequencer #(
         if (op == form_last_op) begin
           op_next = '0;
           pass_base_next = next_base;
-          if (pass_base + STEP >= 7'd36) begin
+          if (pass_base + PASS_SIZE >= 7'd36) begin
             step_next = FORM_DRAIN;
           end
         end else begin
@@ -539,7 +554,7 @@ module sequencer #(
         end
       end
 
-      // Wait for the last wide word, then free the RE buffer
+      // Drain and free the RE buffer
       FORM_DRAIN: begin
         op_next = op + 6'd1;
         release_next = (op == 6'd2);
@@ -614,7 +629,11 @@ module sequencer #(
         if ((first && op[2:0] == 3'd7) || (rescale_now && rescale_row == 3'd7)) begin
           op_next = '0;
           pass_base_next = '0;
-          step_next = (cap_held == 4'd0) ? OUTPUT : SQUARE;
+          if (cap_held == 4'd0) begin
+            step_next = OUTPUT;
+          end else begin
+            step_next = SQUARE;
+          end
         end
       end
 
@@ -622,7 +641,11 @@ module sequencer #(
       SQUARE, CHECK, UPDATE: begin
         if (decision_ready && step == UPDATE && !decision_continue && pass_base == 7'd0) begin
           op_next = '0;
-          step_next = decision_restart ? RESTART : OUTPUT;
+          if (decision_restart) begin
+            step_next = RESTART;
+          end else begin
+            step_next = OUTPUT;
+          end
         end else if (!product_blocked) begin
           issue_mac = 1'b1;
           issue_product = 1'b1;
@@ -641,15 +664,18 @@ module sequencer #(
               end
             end
             issue_row_load = 1'b1;
+            issue_row_bypass = 1'b1;
             issue_row_source = a_bank;
             issue_row_parity = row_last[0];
           end
           if (step == SQUARE && pass_base == 7'd0 && op[2:0] == 3'd0) begin
             issue_row_load = 1'b1;
+            issue_row_bypass = 1'b1;
             issue_row_source = b_bank;
           end
           if (step == SQUARE && op[2:0] == 3'd7 && next_new_row) begin
-            issue_row_from_operand = 1'b1;
+            issue_row_load = 1'b1;
+            issue_row_source = b_bank;
             issue_row_parity = next_row[0];
           end
           if (op[2:0] == 3'd7) begin
@@ -684,19 +710,18 @@ module sequencer #(
       end
 
       // Send X and keep it as the warm start
-      // Reads go out every other cycle and assume that the read before them will be
-      // accepted. A row that finds stream_out full or the write register taken is dropped
-      // and read again, so rows always leave in order.
+      // Reads start once the last product has written all its rows, and then go out every
+      // other cycle, each assuming that the read before it will be accepted. A row that
+      // finds stream_out full is dropped and read again, so rows always leave in order.
       OUTPUT: begin
         if (tag_out_valid[1] && tag_out_row[1] == out_row[2:0]) begin
           issue_out_row = out_row[2:0] + 3'd1;
         end else begin
           issue_out_row = out_row[2:0];
         end
-        if (!phase && !(out_blocked && out_full) && out_row != 4'd8
+        if (!phase && !(out_blocked && out_full) && out_row != 4'd8 && tracker_count[3]
             && !(tag_out_valid[1] && tag_out_row[1] == out_row[2:0] && out_row == 4'd7)
-            && (write_request & iterate_bank) == 4'd0
-            && !unwritten(iterate_bank, iterate_base + 6'(issue_out_row), tracker_bank, tracker_block, tracker_count)) begin
+            && (write_request & iterate_bank) == 4'd0) begin
           for (int b = 0; b < 4; b++) begin
             read_address[b] = iterate_base + 6'(issue_out_row);
           end
@@ -807,7 +832,7 @@ module sequencer #(
     end
   end
 
-  // Mark the list that matrix_post will write next
+  // Describe the next list
   always_ff @(posedge seq_clk) begin
     if (rst) begin
       pending_bank <= BANK_R;
@@ -840,7 +865,7 @@ module sequencer #(
     end
   end
 
-  // Count the rows matrix_post has written
+  // Count the written rows
   always_ff @(posedge seq_clk) begin
     if (rst) begin
       tracker_bank <= BANK_R;
@@ -852,17 +877,6 @@ module sequencer #(
       tracker_count <= '0;
     end else if (post_entry_valid && post_entry_commit) begin
       tracker_count <= tracker_count + 4'd1;
-    end
-  end
-
-  // Note a row that matrix_post has started but not committed
-  // The write register assembles that row over several cycles, so the output copy must
-  // not load it until the commit.
-  always_ff @(posedge seq_clk) begin
-    if (rst) begin
-      row_open <= 1'b0;
-    end else if (post_entry_valid) begin
-      row_open <= ~post_entry_commit;
     end
   end
 
@@ -1000,7 +1014,7 @@ module sequencer #(
     tag_mac_base <= pass_base;
     tag_row_source <= issue_row_source;
     tag_row_parity <= issue_row_parity;
-    tag_row_from_operand <= issue_row_from_operand;
+    tag_row_bypass <= issue_row_bypass;
     tag_smooth_word <= op[3:0];
     tag_smooth_last <= (op == 6'd8);
     tag_scale_row <= op[2:0];
@@ -1015,7 +1029,7 @@ module sequencer #(
     rescale_row <= tag_start_row[2];
   end
 
-  // Send the unit controls one cycle ahead of the read data
+  // Send the unit controls early
   always_ff @(posedge seq_clk) begin
     if (rst) begin
       mac_op_valid <= 1'b0;
@@ -1044,7 +1058,7 @@ module sequencer #(
     mac_op_base <= tag_mac_base;
     mac_row_source <= tag_row_source;
     mac_row_parity <= tag_row_parity;
-    mac_row_from_operand <= tag_row_from_operand;
+    mac_row_bypass <= tag_row_bypass;
     smooth_word <= tag_smooth_word;
     smooth_last <= tag_smooth_last;
     scale_row <= tag_scale_row;

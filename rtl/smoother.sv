@@ -57,7 +57,7 @@ module smoother (
     .gated_clk(smoother_clk)
   );
 
-  // Register the control one cycle ahead of the data
+  // Register the early control
   always_ff @(posedge smoother_clk) begin
     if (rst) begin
       arrive_valid <= 1'b0;

@@ -59,10 +59,10 @@ module stream_in (
   logic         ready_next;
 
   logic [1:0]   dropped_since;
-  logic [1:0]   info_carrier;
-  logic [6:0]   info_index [2];
-  logic [1:0]   info_short;
-  logic [1:0]   info_after_drop;
+  logic [1:0]   stored_carrier;
+  logic [6:0]   stored_index [2];
+  logic [1:0]   stored_short;
+  logic [1:0]   stored_after_drop;
 
   // Gate the unit clock
   clock_gate u_clock_gate (
@@ -126,6 +126,7 @@ module stream_in (
     end
   end
 
+  // Keep the RBG state
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       count <= '0;
@@ -143,7 +144,6 @@ module stream_in (
   end
 
   // Update the buffer queue
-  // The two buffers form a queue of depth two, filled and released in the same order.
   assign release_valid = rbg_release & buffer_full[oldest_buffer];
   assign buffer_full_next[0] = (buffer_full[0] & ~(release_valid & ~oldest_buffer)) | (rbg_done & ~fill_buffer);
   assign buffer_full_next[1] = (buffer_full[1] & ~(release_valid & oldest_buffer)) | (rbg_done & fill_buffer);
@@ -177,7 +177,8 @@ module stream_in (
   end
 
   // Mask tready in reset
-  // Masking with the synchronized reset makes tready follow the reset edges exactly.
+  // The mask with the synchronized reset lowers and raises tready on the same edges as the
+  // reset itself, one edge ahead of the flop.
   assign s_axis_tready = ready & ~rst;
 
   // Schedule the buffer write
@@ -190,6 +191,7 @@ module stream_in (
     end
   end
 
+  // Drive the write port
   assign re_write_en = write_en;
   assign re_write_addr = count;
   assign re_write_data = beat_data;
@@ -213,25 +215,25 @@ module stream_in (
   // Store the RBG description
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      info_carrier <= '0;
-      info_index[0] <= '0;
-      info_index[1] <= '0;
-      info_short <= '0;
-      info_after_drop <= '0;
+      stored_carrier <= '0;
+      stored_index[0] <= '0;
+      stored_index[1] <= '0;
+      stored_short <= '0;
+      stored_after_drop <= '0;
     end else if (rbg_done) begin
-      info_carrier[fill_buffer] <= first_user[7];
-      info_index[fill_buffer] <= first_user[6:0];
-      info_short[fill_buffer] <= short_rbg;
-      info_after_drop[fill_buffer] <= dropped_since[first_user[7]];
+      stored_carrier[fill_buffer] <= first_user[7];
+      stored_index[fill_buffer] <= first_user[6:0];
+      stored_short[fill_buffer] <= short_rbg;
+      stored_after_drop[fill_buffer] <= dropped_since[first_user[7]];
     end
   end
 
   // Present the oldest full buffer
   assign rbg_valid = buffer_full[oldest_buffer];
   assign rbg_buffer = oldest_buffer;
-  assign rbg_carrier = info_carrier[oldest_buffer];
-  assign rbg_index = info_index[oldest_buffer];
-  assign rbg_short = info_short[oldest_buffer];
-  assign rbg_after_drop = info_after_drop[oldest_buffer];
+  assign rbg_carrier = stored_carrier[oldest_buffer];
+  assign rbg_index = stored_index[oldest_buffer];
+  assign rbg_short = stored_short[oldest_buffer];
+  assign rbg_after_drop = stored_after_drop[oldest_buffer];
 
 endmodule

@@ -195,7 +195,7 @@ class Case:
             last = self.model.last
             self.results.append({key: last[key] for key in
                                  ("carrier", "index", "first", "cold", "restart", "converged",
-                                  "iterations", "products", "exponent", "config", "deviations")})
+                                  "iterations", "products", "path", "exponent", "config", "deviations")})
             return self.results[-1]
         return None
 
@@ -252,7 +252,7 @@ def workload():
 
     # Compare with the model's schedule
     measured = case.results[1:]
-    sums = [sum(cycles(lanes, length_of(result["index"]), result["products"], result["restart"])
+    sums = [sum(cycles(lanes, length_of(result["index"]), result["first"], result["path"])
                 for result in measured) for lanes in LANE_COUNTS]
     case.emit("params")
     case.emit("throughput", *sums)
