@@ -1,7 +1,7 @@
 // Blackthorn-NICE top
 
 module nice #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,28 @@
+Run table
+=========
+
+One row for each run of the flow that decided something. WNS and TNS are setup figures at the
+SS corner, hold is the worst hold slack at the FF corner, overflow is the global-route overflow
+and area is the standard-cell area of the stage's database (macros excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - sizing, LANES 2, 3 and 4
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 7,501 (LANES 2)
+     - ``sizing.rst``
