@@ -4,8 +4,8 @@ Design review findings
 The plan was reviewed from the requirements alone before design work, and the specification was
 read again later against the requirements. Each finding below names its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. The state column says
-whether that test or run exists and passes on the current design. Bench runs are named by their
-``+test`` argument in ``design.json``.
+whether that test or run exists and passes on the current design (bench runs at LANES = 2, as
+committed). Bench runs are named by their ``+test`` argument in ``design.json``.
 
 Plan review
 -----------
@@ -27,8 +27,8 @@ Plan review
      - high
      - Each domain's synchronized reset is ORed into every gate enable of that domain; the
        synchronizers and the enable logic run on the free-running clocks.
-     - bench ``idle_resets``; four-state reset simulation
-     - open
+     - bench ``reset_idle``; four-state reset simulation (``scripts/reset_xcheck.py``)
+     - passes
    * - DR-2
      - A strong interferer gives an eigenvalue ratio of R' near 64; an error of a warm start that
        does not commute with R' grows by 3.5 at each update.
@@ -37,41 +37,41 @@ Plan review
        stability condition and the role of the load; the block stops at the cap with the
        converged flag clear, as the model does.
      - bench ``interferer``; model test of the boundary
-     - open
+     - passes
    * - DR-3
      - The smoothed trace crosses a band edge, e changes by 2 and the unscaled warm start is off
        by a factor of 2 (R' X0^2 near 0.25 or 3.8).
      - high
      - e (as h) is stored with each carrier's X, and X0 is shifted by (h - h_prev)/2 bits.
      - bench ``noise_step``
-     - open
+     - passes
    * - DR-4
      - RBG 68 has 12 elements; a 48-element rule drops it or merges the next RBG into it.
      - medium
      - RBG 68 carries 12 elements and R is weighted by 48/n before smoothing.
-     - bench ``workload`` (RBG 68 of both carriers) and ``tlast``
-     - open
+     - bench ``workload`` (RBG 68 of both carriers) and ``malformed``
+     - passes
    * - DR-5
      - A carrier whose RBG 0 is missing smooths into and warm-starts from a stale RBG.
      - medium
      - First-RBG rule: index 0, index gap, first since core reset, or after a dropped RBG.
-     - bench ``gaps``
-     - open
+     - bench ``index_gap``
+     - passes
    * - DR-6
      - The core samples the configuration while the APB domain resets and captures a mix of old
        and reset bits (cap 11).
      - medium
      - While the core sees the synchronized APB reset, it loads its shadows with the reset
        constants and samples nothing.
-     - bench ``apb_reset``
-     - open
+     - bench ``apb_reset_rbg``
+     - passes
    * - DR-7
      - A toggle handshake completes with stale or cleared data when only the core resets.
      - medium
      - Four-phase request and acknowledge levels; acknowledge only after a fresh copy; reset
        indication stretched to 32 core cycles.
      - bench ``status_reset``
-     - open
+     - passes
    * - DR-8
      - Two facing SRAM pin edges (1,042 nets) in one 20 um channel exceed its tracks.
      - medium
@@ -83,8 +83,9 @@ Plan review
      - With one row per lane group, lane counts other than four do not scale.
      - medium
      - Flat lists over the lanes with two row registers.
-     - bench ``workload`` figure ``rbg_cycles``; the model's cycle formula against the schedule
-     - open
+     - bench ``workload`` figure ``rbg_cycles``, which must equal the model's cycle formula plus one
+       idle cycle per RBG; model test of the formula for LANES 2 to 6
+     - passes
    * - DR-10
      - At 0.13 um2 a cell, the first outline would sit near 57% utilization.
      - medium
@@ -114,14 +115,14 @@ Specification review
        the RBG from the identity, in the model and the RTL. R' eigenvalues stay below 2.5 (load
        below 0.5). The stability paragraph of the specification states the condition on R' X0^2.
      - bench ``interferer``; model test of the restart
-     - open
+     - passes
    * - SR-2
      - A long output stall lets the next RBG of the carrier overwrite the X still being sent.
      - high
      - Output is the last step of an RBG's schedule: the sequencer starts nothing else until the
        eighth beat is accepted, so no X row, exponent or side field can change under a stall.
-     - bench ``backpressure`` (stall longer than two RBG times)
-     - open
+     - bench ``backpressure`` (stall of 8,000 cycles, longer than two capped RBGs at LANES = 2)
+     - passes
    * - SR-3
      - A core reset lands between the APB side seeing the acknowledge and seeing the reset
        indication; the read completes with cleared hold data and no error.
@@ -129,4 +130,4 @@ Specification review
      - The status hold register has no reset, and after a core reset the core ignores the request
        until it has seen it low, so the register cannot change under a completing read.
      - bench ``status_reset`` (reset swept across the handshake)
-     - open
+     - passes

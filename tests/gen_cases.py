@@ -616,13 +616,13 @@ def backpressure():
     case.limit(400000)
     scenes = [Scene(0.010, [(0.006, steering(0.6))]), Scene(0.007, [(0.004, steering(-2.1))])]
 
-    # Stall the output past two RBGs
-    case.note("output held for 4500 cycles after beat 3 of RBG 2")
+    # Stall the output past two capped RBGs at two lanes
+    case.note("output held for 8000 cycles after beat 3 of RBG 2")
     for index in range(5):
         for carrier in (0, 1):
             case.rbg(carrier, index, scenes[carrier])
     stalled = 2
-    case.hold_output(case.outputs - 8 * stalled - 3, 4500, case.inputs - FULL_LENGTH * (stalled + 3))
+    case.hold_output(case.outputs - 8 * stalled - 3, 8000, case.inputs - FULL_LENGTH * (stalled + 3))
     case.drain()
     case.status()
 
