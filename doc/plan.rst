@@ -237,11 +237,30 @@ Schedule
 The MAC array has LANES lanes. Each lane multiplies two complex 16-bit operands (four real 16x16
 products) and adds the complex result into a pair of 40-bit accumulators. A read issued in cycle c
 gives data in c + 2, which the operand registers of each lane pair take. The lane then has five
-stages: operand select, two 16x8 halves of each real product, the sum of the halves, the complex
-combine, and the accumulate, so the accumulators hold the pass's sum at the end of c + 7. The
-accumulator update ``acc <= (first ? 2^(k-1) : acc) + p`` closes in one cycle (one 2:1 multiplexer
-and one 40-bit adder). Seeding the first product with half the weight of the rounding shift k gives
-exactly the round half up of the specification, so ``matrix_post`` only shifts and saturates.
+stages, so the accumulators hold the pass's sum at the end of c + 7:
+
+=================  ==============================================================================
+Stage              Logic
+=================  ==============================================================================
+operand select     picks the two operands, recodes both parts of the second into radix-4 Booth
+                   digits and registers the first with its negation
+partial products   forms the 16 Booth rows of each complex part and reduces them to 8 with 4:2
+                   compressors
+reduction          two more levels of 4:2 compressors leave a sum and a carry row per part
+complex part       one 33-bit adder per part
+accumulate         one 2:1 multiplexer and one 40-bit adder
+=================  ==============================================================================
+
+Each complex part is the sum of two real products, so both products share one compressor tree. A
+subtracted product (ai bi in a product, ar bi in R formation, which multiplies by the conjugate)
+takes its Booth digits with the signs swapped, so the complex combine needs no adder of its own.
+Each row carries its sign bit inverted, and the constant that this leaves (0x2AAB x 2^18 modulo
+2^33) is placed in free bits above the first rows, so no column grows. Both parts fit 33 bits, and
+the tree works modulo 2^33.
+
+The accumulator update ``acc <= (first ? 2^(k-1) : acc) + p`` closes in one cycle. Seeding the first
+product with half the weight of the rounding shift k gives exactly the round half up of the
+specification, so ``matrix_post`` only shifts and saturates.
 
 Entries are dealt to the lanes as a flat list. In pass q, lane l computes entry qL + l of the list
 (L = LANES), and lanes whose entry lies past the end of the list are idle.
@@ -273,17 +292,21 @@ Cycle counts
 With PR = ceil(36/L), P = ceil(64/L), pR = 35 - L(PR - 1), p = 63 - L(P - 1) and s = 1 for L of 5
 or more (else 0), each step takes the cycles below, counted from its first issue cycle to the next
 step's. The model's ``cycles`` function gives the same sum, and the sustained workload of the
-testbench fails when the measured mean differs from it by more than 5%.
+testbench fails when the measured span differs from that sum plus one idle cycle per RBG.
+
+The smoother returns each word five cycles after its read is issued, and a write of bank S takes
+the place of a read of Rs in the same cycle. A warm smoothing step therefore issues five reads,
+waits for five writes and issues the last four reads.
 
 =============================================  ========================  =============
 Step                                           Cycles                    LANES = 4
 =============================================  ========================  =============
 R formation                                    PR x n                    432
 R drain (RE buffer released in its 4th cycle)  12 + pR                   15
-smoothing                                      9 first, 17 warm          17
-trace drain                                    6                         6
+smoothing                                      9 first, 14 warm          14
+trace drain                                    7                         7
 scaling                                        40                        40
-scaling drain                                  5                         5
+scaling drain                                  6                         6
 start (X0)                                     8 identity, 19 warm       19
 first square, after start or restart           8P                        128
 check                                          8P + 4 + p                135
@@ -296,8 +319,8 @@ output after an update that hit the cap        18 + 2 ceil((11 + p)/2)   32
 finish                                         1                         1
 =============================================  ========================  =============
 
-A warm RBG of 48 elements that reaches cap 3 without converging therefore takes 3,348, 2,333,
-1,784, 1,519 and 1,284 cycles at LANES = 2, 3, 4, 5 and 6. A first RBG is 19 cycles shorter.
+A warm RBG of 48 elements that reaches cap 3 without converging therefore takes 3,347, 2,332,
+1,783, 1,518 and 1,283 cycles at LANES = 2, 3, 4, 5 and 6. A first RBG is 16 cycles shorter.
 Back-to-back RBGs add one idle cycle between them.
 
 Throughput requirement: one instance covers 138 RBGs per 0.5 ms slot, 3,623 cycles each. The goal
@@ -314,7 +337,9 @@ Each reset input is active low and may be asserted asynchronously. It passes a t
 ``reset_synchronizer`` in its own domain, so the domain enters reset two edges of its clock after
 the pin falls and leaves it two edges after the pin rises. A reset must be held for at least three
 cycles of its domain's clock. All other flops reset synchronously, because no ASAP7 scan flop has
-an asynchronous reset.
+an asynchronous reset. The second stage of the core synchronizer is copied once for each unit and
+once for each of the masks of ``s_axis_tready`` and ``m_axis_tvalid``, so that every reset tree
+starts near its loads. All copies sample the same first stage and change on the same edge.
 
 ===============================  ======================================================================
 Crossing                         Scheme

@@ -438,10 +438,10 @@ def cycles(lanes: int, n: int, first: bool, path: list[str]) -> int:
 
     # formation, its drain and the smoothing
     total = passes_r * n + 12 + last_r
-    total += (9 if first else 17) + 6
+    total += (9 if first else 14) + 7
 
     # scaling and the start
-    total += 40 + 5
+    total += 40 + 6
     total += 8 if first else 19
 
     # products in issue order

@@ -252,31 +252,44 @@ module matrix_post #(
     end
   end
 
+  // Announce each entry's write one cycle ahead
+  // The write controls are registered from the stage before the entry, so the sequencer's
+  // bank arbitration starts at a flop. A list never changes mode while entries of the one
+  // before it are still in the pipeline, since a pass lasts at least eight cycles.
+  always_ff @(posedge post_clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+      entry_first <= 1'b0;
+      entry_commit <= 1'b0;
+    end else if (check) begin
+      entry_valid <= round_valid;
+      entry_first <= round_valid & (round_entry == 6'd0);
+      entry_commit <= round_valid & (round_entry[2:0] == 3'd7);
+    end else begin
+      entry_valid <= advance;
+      entry_first <= advance & (head == 6'd0);
+      entry_commit <= advance & (wide ? ((head[1:0] == 2'd3) | (head == 6'd35)) : (head[2:0] == 3'd7));
+    end
+  end
+
+  always_ff @(posedge post_clk) begin
+    if (check) begin
+      entry_enable <= 8'd1 << round_entry[2:0];
+    end else if (wide) begin
+      entry_enable <= 8'b11 << {head[1:0], 1'b0};
+    end else begin
+      entry_enable <= 8'd1 << head[2:0];
+    end
+  end
+
   // Present each entry to the write register
   always_comb begin
-    entry_valid = 1'b0;
-    entry_first = 1'b0;
-    entry_data = '0;
-    entry_enable = '0;
-    entry_commit = 1'b0;
     if (check) begin
-      entry_valid = update_valid;
-      entry_first = update_valid & (update_entry == 6'd0);
       entry_data = {8{update_imag, update_real}};
-      entry_enable = 8'd1 << update_entry[2:0];
-      entry_commit = update_valid & (update_entry[2:0] == 3'd7);
     end else if (wide) begin
-      entry_valid = round_valid;
-      entry_first = round_valid & (round_entry == 6'd0);
       entry_data = {4{round_imag, round_real}};
-      entry_enable = 8'b11 << {round_entry[1:0], 1'b0};
-      entry_commit = round_valid & ((round_entry[1:0] == 2'd3) | (round_entry == 6'd35));
     end else begin
-      entry_valid = round_valid;
-      entry_first = round_valid & (round_entry == 6'd0);
       entry_data = {8{round_imag[15:0], round_real[15:0]}};
-      entry_enable = 8'd1 << round_entry[2:0];
-      entry_commit = round_valid & (round_entry[2:0] == 3'd7);
     end
   end
 

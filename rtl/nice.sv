@@ -31,7 +31,20 @@ module nice #(
   output logic [8:0]   scan_out
 );
 
-  logic                    core_rst;
+  localparam int RESET_STREAM_IN = 0;
+  localparam int RESET_TREADY = 1;
+  localparam int RESET_STREAM_OUT = 2;
+  localparam int RESET_TVALID = 3;
+  localparam int RESET_SEQUENCER = 4;
+  localparam int RESET_MAC = 5;
+  localparam int RESET_POST = 6;
+  localparam int RESET_SMOOTHER = 7;
+  localparam int RESET_SCALER = 8;
+  localparam int RESET_MEMORIES = 9;
+  localparam int RESET_APB = 10;
+  localparam int CORE_RESETS = 11;
+
+  logic [CORE_RESETS-1:0]  core_rst;
   logic                    apb_rst;
 
   logic [1:0]              re_write_en;
@@ -133,7 +146,11 @@ module nice #(
   assign scan_out = '0;
 
   // Synchronize the resets
-  reset_synchronizer u_core_reset (
+  // The core reset has one copy for each unit and one for each handshake output, so that
+  // no reset tree spans the block and the port masks see a flop of their own.
+  reset_synchronizer #(
+    .COPIES(CORE_RESETS)
+  ) u_core_reset (
     .clk      (core_clk),
     .reset_n  (core_rst_n),
     .scan_mode(scan_mode),
@@ -150,7 +167,8 @@ module nice #(
   // Receive the residuals
   stream_in u_stream_in (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst[RESET_STREAM_IN]),
+    .port_rst      (core_rst[RESET_TREADY]),
     .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -172,7 +190,7 @@ module nice #(
 
   re_buffer u_re_buffer_0 (
     .clk       (core_clk),
-    .rst       (core_rst),
+    .rst       (core_rst[RESET_MEMORIES]),
     .scan_en   (scan_en),
     .write_en  (re_write_en[0]),
     .write_addr(re_write_addr),
@@ -184,7 +202,7 @@ module nice #(
 
   re_buffer u_re_buffer_1 (
     .clk       (core_clk),
-    .rst       (core_rst),
+    .rst       (core_rst[RESET_MEMORIES]),
     .scan_en   (scan_en),
     .write_en  (re_write_en[1]),
     .write_addr(re_write_addr),
@@ -197,7 +215,7 @@ module nice #(
   // Place the matrix banks
   matrix_bank u_bank_r (
     .clk    (core_clk),
-    .rst    (core_rst),
+    .rst    (core_rst[RESET_MEMORIES]),
     .scan_en(scan_en),
     .ce     (bank_ce[0]),
     .we     (bank_we[0]),
@@ -208,7 +226,7 @@ module nice #(
 
   matrix_bank u_bank_s (
     .clk    (core_clk),
-    .rst    (core_rst),
+    .rst    (core_rst[RESET_MEMORIES]),
     .scan_en(scan_en),
     .ce     (bank_ce[1]),
     .we     (bank_we[1]),
@@ -219,7 +237,7 @@ module nice #(
 
   matrix_bank u_bank_x (
     .clk    (core_clk),
-    .rst    (core_rst),
+    .rst    (core_rst[RESET_MEMORIES]),
     .scan_en(scan_en),
     .ce     (bank_ce[2]),
     .we     (bank_we[2]),
@@ -230,7 +248,7 @@ module nice #(
 
   matrix_bank u_bank_t (
     .clk    (core_clk),
-    .rst    (core_rst),
+    .rst    (core_rst[RESET_MEMORIES]),
     .scan_en(scan_en),
     .ce     (bank_ce[3]),
     .we     (bank_we[3]),
@@ -244,7 +262,7 @@ module nice #(
     .LANES(LANES)
   ) u_sequencer (
     .clk                 (core_clk),
-    .rst                 (core_rst),
+    .rst                 (core_rst[RESET_SEQUENCER]),
     .scan_en             (scan_en),
     .rbg_valid           (rbg_valid),
     .rbg_buffer          (rbg_buffer),
@@ -328,7 +346,7 @@ module nice #(
     .LANES(LANES)
   ) u_mac_array (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst[RESET_MAC]),
     .scan_en         (scan_en),
     .op_valid        (mac_op_valid),
     .op_first        (mac_op_first),
@@ -358,7 +376,7 @@ module nice #(
     .LANES(LANES)
   ) u_matrix_post (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RESET_POST]),
     .scan_en      (scan_en),
     .list_wide    (post_wide),
     .list_check   (post_check),
@@ -380,7 +398,7 @@ module nice #(
   // Smooth and scale the covariance
   smoother u_smoother (
     .clk       (core_clk),
-    .rst       (core_rst),
+    .rst       (core_rst[RESET_SMOOTHER]),
     .scan_en   (scan_en),
     .word_valid(smooth_valid),
     .word_index(smooth_word),
@@ -397,7 +415,7 @@ module nice #(
 
   scaler u_scaler (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RESET_SCALER]),
     .scan_en      (scan_en),
     .start        (scale_start),
     .trace        (trace),
@@ -417,7 +435,8 @@ module nice #(
   // Send the whitening rows
   stream_out u_stream_out (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst[RESET_STREAM_OUT]),
+    .port_rst     (core_rst[RESET_TVALID]),
     .scan_en      (scan_en),
     .load         (out_load),
     .load_data    (out_data),
@@ -438,7 +457,7 @@ module nice #(
     .apb_clk         (apb_pclk),
     .apb_rst         (apb_rst),
     .core_clk        (core_clk),
-    .core_rst        (core_rst),
+    .core_rst        (core_rst[RESET_APB]),
     .scan_en         (scan_en),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),

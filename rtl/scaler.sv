@@ -35,37 +35,46 @@ module scaler (
   endfunction
 
   logic        scaler_clk;
-  logic [2:0]  activity;
+  logic [3:0]  activity;
 
   logic [4:0]  top;
   logic [4:0]  exponent_shift;
 
-  logic        arrive_valid;
-  logic [2:0]  arrive_row;
-  logic [3:0]  arrive_word;
-  logic        arrive_last;
-  logic [31:0] widened [8];
-
-  logic [15:0] halved [8];
-
-  logic        round_valid;
-  logic [2:0]  round_row;
-  logic [3:0]  round_word;
-  logic        round_last;
-  logic [15:0] rounded [8];
+  logic [4:0]  part_shift [8];
 
   logic [3:0]  member;
   logic [2:0]  column [4];
   logic [3:0]  lower;
   logic [3:0]  diagonal;
-  logic [31:0] placed [4];
+
+  logic        arrive_valid;
+  logic        arrive_last;
+  logic [3:0]  arrive_lower;
+  logic [3:0]  arrive_diagonal;
+  logic [7:0]  arrive_select [4];
+  logic [31:0] widened [8];
+
+  logic        shift_valid;
+  logic        shift_last;
+  logic [3:0]  shift_lower;
+  logic [3:0]  shift_diagonal;
+  logic [7:0]  shift_select [4];
+  logic [16:0] shifted [8];
+  logic [16:0] real_sum [4];
+  logic [16:0] imag_sum [4];
+
+  logic        round_valid;
+  logic        round_last;
+  logic [15:0] round_real [4];
+  logic [15:0] round_imag [4];
+  logic [7:0]  round_select [4];
 
   // Keep the clock open while reads drain
   always_ff @(posedge clk) begin
     if (rst) begin
       activity <= '0;
     end else begin
-      activity <= {activity[1:0], read_valid};
+      activity <= {activity[2:0], read_valid};
     end
   end
 
@@ -96,6 +105,39 @@ module scaler (
     end
   end
 
+  // Copy the shift for each part
+  // Each part shifts by its own copy of h - 1, so no select net drives more than one part.
+  // The copies are marked keep because synthesis would otherwise merge them.
+  for (genvar k = 0; k < 8; k++) begin : g_shift_copy
+    (* keep *) always_ff @(posedge scaler_clk) begin
+      if (rst) begin
+        part_shift[k] <= '0;
+      end else if (start) begin
+        part_shift[k] <= exponent_shift - 5'd1;
+      end
+    end
+  end
+
+  // Place the word's entries in the row
+  // An upper entry (i, j) lands in column j of row i, its conjugate in column i of row j,
+  // and the load goes on the diagonal. The placement is decoded from the read tags, a
+  // cycle ahead of the data.
+  for (genvar p = 0; p < 4; p++) begin : g_place
+    logic [5:0] flat;
+    logic [5:0] position;
+    logic [2:0] upper_row;
+    logic [2:0] upper_column;
+
+    assign flat = {read_word[3:0], 2'(p)};
+    assign position = upper_position(flat);
+    assign upper_row = position[5:3];
+    assign upper_column = position[2:0];
+    assign member[p] = (flat < 6'd36) & ((upper_row == read_row) | (upper_column == read_row));
+    assign column[p] = (upper_row == read_row) ? upper_column : upper_row;
+    assign lower[p] = (upper_row != read_row);
+    assign diagonal[p] = (upper_row == read_row) & (upper_column == read_row);
+  end
+
   // Register the early control
   always_ff @(posedge scaler_clk) begin
     if (rst) begin
@@ -106,68 +148,77 @@ module scaler (
   end
 
   always_ff @(posedge scaler_clk) begin
-    arrive_row <= read_row;
-    arrive_word <= read_word;
     arrive_last <= read_row_last;
+    for (int p = 0; p < 4; p++) begin
+      arrive_lower[p] <= lower[p];
+      arrive_diagonal[p] <= diagonal[p];
+      arrive_select[p] <= member[p] ? (8'd1 << column[p]) : 8'd0;
+    end
   end
 
-  // Shift and round every part
-  // The shift stops one bit short, and adding that bit rounds half up.
+  // Shift every part one bit short
   for (genvar k = 0; k < 8; k++) begin : g_shift
-    assign widened[k] = $signed(s_data[32 * k +: 32]) >>> (shift - 5'd1);
-    assign halved[k] = 16'((widened[k][16:0] + 17'd1) >> 1);
+    assign widened[k] = $signed(s_data[32 * k +: 32]) >>> part_shift[k];
+  end
+
+  always_ff @(posedge scaler_clk) begin
+    if (rst) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= arrive_valid;
+    end
+  end
+
+  always_ff @(posedge scaler_clk) begin
+    if (arrive_valid) begin
+      shift_last <= arrive_last;
+      shift_lower <= arrive_lower;
+      shift_diagonal <= arrive_diagonal;
+      for (int p = 0; p < 4; p++) begin
+        shift_select[p] <= arrive_select[p];
+      end
+      for (int k = 0; k < 8; k++) begin
+        shifted[k] <= widened[k][16:0];
+      end
+    end
+  end
+
+  // Round with the load and the conjugate folded in
+  // Adding the rounding bit and then shifting rounds half up. Twice the load is even, so
+  // it joins the same adder as {load, 1}. The negated rounded part equals the rounded
+  // inverted part, so a conjugate costs an inversion ahead of the adder.
+  for (genvar p = 0; p < 4; p++) begin : g_round
+    assign real_sum[p] = shifted[2 * p] + (shift_diagonal[p] ? {4'd0, load, 1'b1} : 17'd1);
+    assign imag_sum[p] = (shift_lower[p] ? ~shifted[2 * p + 1] : shifted[2 * p + 1]) + 17'd1;
   end
 
   always_ff @(posedge scaler_clk) begin
     if (rst) begin
       round_valid <= 1'b0;
     end else begin
-      round_valid <= arrive_valid;
+      round_valid <= shift_valid;
     end
   end
 
   always_ff @(posedge scaler_clk) begin
-    if (arrive_valid) begin
-      round_row <= arrive_row;
-      round_word <= arrive_word;
-      round_last <= arrive_last;
-      for (int k = 0; k < 8; k++) begin
-        rounded[k] <= halved[k];
+    if (shift_valid) begin
+      round_last <= shift_last;
+      for (int p = 0; p < 4; p++) begin
+        round_real[p] <= real_sum[p][16:1];
+        round_imag[p] <= imag_sum[p][16:1];
+        round_select[p] <= shift_select[p];
       end
     end
   end
 
-  // Place the word's entries in the row
-  // An upper entry (i, j) lands in column j of row i, its conjugate in column i of row j,
-  // and the load goes on the diagonal.
-  for (genvar p = 0; p < 4; p++) begin : g_place
-    logic [5:0] flat;
-    logic [5:0] position;
-    logic [2:0] upper_row;
-    logic [2:0] upper_column;
-    logic [15:0] real_part;
-    logic [15:0] imag_part;
-
-    assign flat = {round_word[3:0], 2'(p)};
-    assign position = upper_position(flat);
-    assign upper_row = position[5:3];
-    assign upper_column = position[2:0];
-    assign member[p] = (flat < 6'd36) & ((upper_row == round_row) | (upper_column == round_row));
-    assign column[p] = (upper_row == round_row) ? upper_column : upper_row;
-    assign lower[p] = (upper_row != round_row);
-    assign diagonal[p] = (upper_row == round_row) & (upper_column == round_row);
-    assign real_part = rounded[2 * p] + (diagonal[p] ? {4'd0, load} : 16'd0);
-    assign imag_part = lower[p] ? 16'(-rounded[2 * p + 1]) : rounded[2 * p + 1];
-    assign placed[p] = {imag_part, real_part};
-  end
-
+  // Drive the row word
   always_comb begin
     out_data = '0;
     out_enable = '0;
     for (int j = 0; j < 8; j++) begin
       for (int p = 0; p < 4; p++) begin
-        if (member[p] && column[p] == 3'(j)) begin
-          out_data[32 * j +: 32] = placed[p];
+        if (round_select[p][j]) begin
+          out_data[32 * j +: 32] = out_data[32 * j +: 32] | {round_imag[p], round_real[p]};
           out_enable[j] = round_valid;
         end
       end

@@ -313,6 +313,7 @@ module sequencer #(
   logic         decision_restart;
   logic         scale_start_next;
   logic         release_next;
+  logic         idle;
   logic         start_rbg;
   logic         finish_rbg;
   logic         move_iterate;
@@ -488,7 +489,8 @@ module sequencer #(
                          | ((step == UPDATE) & (pass_base == 7'd0) & (op[2:0] == 3'd7) & ~decision_ready);
   assign decision_restart = decision_ready & ~first & first_check & post_check_restart;
   assign decision_continue = decision_ready & post_check_fail & ~decision_restart;
-  assign start_rbg = (step == IDLE) & rbg_valid & ~cfg_hold;
+  assign idle = (step == IDLE);
+  assign start_rbg = idle & rbg_valid & ~cfg_hold;
   assign finish_rbg = (step == FINISH);
   assign move_iterate = (step == UPDATE) & (step_next != UPDATE) & decision_continue;
 
@@ -761,6 +763,8 @@ module sequencer #(
   end
 
   // Take an RBG and its configuration
+  // These registers follow their inputs in every idle cycle and so keep the values of the
+  // start cycle. Their wide enable then waits only on the step, not on rbg_valid.
   always_ff @(posedge seq_clk) begin
     if (rst) begin
       rbg_buffer_held <= 1'b0;
@@ -772,7 +776,7 @@ module sequencer #(
       load_held <= '0;
       threshold_held <= '0;
       cap_held <= '0;
-    end else if (start_rbg) begin
+    end else if (idle) begin
       rbg_buffer_held <= rbg_buffer;
       rbg_carrier_held <= rbg_carrier;
       rbg_index_held <= rbg_index;
@@ -798,7 +802,7 @@ module sequencer #(
       exponent_shift <= 5'd1;
       start_steps <= '0;
     end else begin
-      if (start_rbg) begin
+      if (idle) begin
         cold <= first_rbg;
         restart <= 1'b0;
         converged <= 1'b0;
@@ -840,7 +844,7 @@ module sequencer #(
       post_wide <= 1'b1;
       post_check <= 1'b0;
       post_shift <= 4'd8;
-    end else if (start_rbg) begin
+    end else if (idle) begin
       pending_bank <= BANK_R;
       pending_block <= '0;
       post_wide <= 1'b1;

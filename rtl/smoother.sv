@@ -18,21 +18,30 @@ module smoother (
 );
 
   logic        smoother_clk;
-  logic [3:0]  activity;
+  logic [4:0]  activity;
 
   logic        arrive_valid;
   logic [3:0]  arrive_index;
   logic        arrive_last;
-  logic        arrive_first;
-  logic [3:0]  arrive_shift;
+  logic        arrive_first [8];
+  logic [3:0]  arrive_shift [8];
   logic [31:0] old_part [8];
-  logic [33:0] step_part [8];
+  logic [32:0] raw_difference [8];
+
+  logic        difference_valid;
+  logic [3:0]  difference_index;
+  logic        difference_last;
+  logic [1:0]  difference_shift [8];
+  logic [31:0] difference_old [8];
+  logic [33:0] difference [8];
+
+  logic [33:0] quarter_scaled [8];
+  logic [33:0] scaled [8];
+  logic [32:0] rounded_sum [8];
 
   logic        step_valid;
   logic [3:0]  step_index;
   logic        step_last;
-  logic [31:0] step_old [8];
-  logic [33:0] step_scaled [8];
   logic [31:0] new_part [8];
 
   logic        trace_valid;
@@ -46,7 +55,7 @@ module smoother (
     if (rst) begin
       activity <= '0;
     end else begin
-      activity <= {activity[2:0], word_valid};
+      activity <= {activity[3:0], word_valid};
     end
   end
 
@@ -69,34 +78,77 @@ module smoother (
   always_ff @(posedge smoother_clk) begin
     arrive_index <= word_index;
     arrive_last <= word_last;
-    arrive_first <= first;
-    arrive_shift <= first ? 4'd0 : shift;
   end
 
-  // Form the rounded step
+  // Copy the part controls
+  // Each part gets its own first flag and shift, so no control net drives more than one
+  // 32-bit part. The copies are marked keep because synthesis would otherwise merge them.
+  for (genvar k = 0; k < 8; k++) begin : g_control
+    (* keep *) always_ff @(posedge smoother_clk) begin
+      arrive_first[k] <= first;
+      arrive_shift[k] <= first ? 4'd0 : shift;
+    end
+
+    (* keep *) always_ff @(posedge smoother_clk) begin
+      if (arrive_valid) begin
+        difference_shift[k] <= arrive_shift[k][3:2];
+      end
+    end
+  end
+
+  // Form the difference and shift it by the low bits of s
   // round(R - Rs, s) = ((R - Rs) >>> (s - 1) + 1) >>> 1, and the doubled difference makes
-  // s = 0 fit the same shifter. A first RBG uses Rs = 0 and s = 0, which gives R exactly.
-  for (genvar k = 0; k < 8; k++) begin : g_part
-    assign old_part[k] = arrive_first ? 32'd0 : s_data[32 * k +: 32];
-    assign step_part[k] = ((34'($signed(r_data[32 * k +: 32])) - 34'($signed(old_part[k]))) <<< 1) >>> arrive_shift;
-    assign new_part[k] = step_old[k] + step_scaled[k][32:1] + 32'(step_scaled[k][0]);
+  // s = 0 fit the same shifter. Two arithmetic shifts in a row floor exactly as one, so
+  // the shift is split between this stage and the next. A first RBG uses Rs = 0 and s = 0,
+  // which gives R exactly.
+  for (genvar k = 0; k < 8; k++) begin : g_difference
+    assign old_part[k] = arrive_first[k] ? 32'd0 : s_data[32 * k +: 32];
+    assign raw_difference[k] = 33'($signed(r_data[32 * k +: 32])) - 33'($signed(old_part[k]));
+  end
+
+  always_ff @(posedge smoother_clk) begin
+    if (rst) begin
+      difference_valid <= 1'b0;
+    end else begin
+      difference_valid <= arrive_valid;
+    end
+  end
+
+  always_ff @(posedge smoother_clk) begin
+    if (arrive_valid) begin
+      difference_index <= arrive_index;
+      difference_last <= arrive_last;
+      for (int k = 0; k < 8; k++) begin
+        difference_old[k] <= old_part[k];
+        difference[k] <= (34'($signed(raw_difference[k])) <<< 1) >>> arrive_shift[k][1:0];
+      end
+    end
+  end
+
+  // Add the rounded step
+  // The high bits of s shift by 4 and by 8 in two multiplexer levels. The rounding bit
+  // enters as the carry of one 33-bit adder, since a low 1 on the Rs operand carries
+  // exactly when the last shifted bit is 1.
+  for (genvar k = 0; k < 8; k++) begin : g_step
+    assign quarter_scaled[k] = difference_shift[k][0] ? 34'($signed(difference[k]) >>> 4) : difference[k];
+    assign scaled[k] = difference_shift[k][1] ? 34'($signed(quarter_scaled[k]) >>> 8) : quarter_scaled[k];
+    assign rounded_sum[k] = {difference_old[k], 1'b1} + scaled[k][32:0];
   end
 
   always_ff @(posedge smoother_clk) begin
     if (rst) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= arrive_valid;
+      step_valid <= difference_valid;
     end
   end
 
   always_ff @(posedge smoother_clk) begin
-    if (arrive_valid) begin
-      step_index <= arrive_index;
-      step_last <= arrive_last;
+    if (difference_valid) begin
+      step_index <= difference_index;
+      step_last <= difference_last;
       for (int k = 0; k < 8; k++) begin
-        step_old[k] <= old_part[k];
-        step_scaled[k] <= step_part[k];
+        new_part[k] <= rounded_sum[k][32:1];
       end
     end
   end

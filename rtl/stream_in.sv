@@ -3,6 +3,7 @@
 module stream_in (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -178,8 +179,9 @@ module stream_in (
 
   // Mask tready in reset
   // The mask with the synchronized reset lowers and raises tready on the same edges as the
-  // reset itself, one edge ahead of the flop.
-  assign s_axis_tready = ready & ~rst;
+  // reset itself, one edge ahead of the flop. It takes a reset copy of its own, so the
+  // port sees one gate after two lightly loaded flops.
+  assign s_axis_tready = ready & ~port_rst;
 
   // Schedule the buffer write
   always_ff @(posedge unit_clk) begin

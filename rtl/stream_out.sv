@@ -3,6 +3,7 @@
 module stream_out (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         load,
   input  logic [255:0] load_data,
@@ -57,8 +58,12 @@ module stream_out (
 
   // Withdraw the beat in reset
   // Masking with the synchronized reset drops valid on the same edge that asserts the
-  // reset, one edge ahead of the flop reset.
-  assign m_axis_tvalid = beat_held & ~rst;
-  assign full = m_axis_tvalid;
+  // reset, one edge ahead of the flop reset. The mask takes a reset copy of its own.
+  assign m_axis_tvalid = beat_held & ~port_rst;
+
+  // Report a held beat
+  // Full leaves out the reset mask, so the load ahead of the 256 data flops waits on no
+  // reset net. A load made while reset is asserted is cleared by the flop reset.
+  assign full = beat_held;
 
 endmodule

@@ -26,3 +26,21 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - not run
      - 7,501 (LANES 2)
      - ``sizing.rst``
+   * - placement 1, LANES 4, first RTL
+     - detailed placement
+     - -1,262
+     - -149.4
+     - 0 (FF)
+     - not run
+     - not run
+     - not measured
+     - ``place-1.rst``
+   * - placement 2, LANES 2, pipelined RTL
+     - detailed placement
+     - +48.1
+     - 0
+     - -6.3 (FF, before the tree)
+     - not run
+     - not run
+     - 8,404
+     - ``place-2.rst``

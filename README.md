@@ -1,0 +1,76 @@
+# Blackthorn-NICE
+
+Blackthorn-NICE is an uplink noise and interference covariance estimator for a 5G NR
+base-station baseband. For each resource-block group (RBG) of two 100 MHz carriers it forms the
+8x8 covariance of eight receive ports, smooths it across RBGs, and returns its inverse square
+root, the whitening matrix, computed by Newton-Schulz iteration with a warm start. It is one flat
+ASAP7 block, `nice`, clocked at 1.0 GHz, with six 64x256 SRAMs. Residuals arrive on a 256-bit
+AXI4-Stream on the west edge, whitening matrices leave on a 256-bit AXI4-Stream on the east edge,
+and an APB3 slave on the north edge holds the configuration.
+
+![Placed layout: SRAMs in blue along the north and south edges, channel keep-outs in pink, cell density in green, pins in red](runs/place-2.png)
+
+The design is not signed off. The table below gives each target of the specification against
+what has been measured, and the run that measured it. Timing figures are estimates in one respect:
+the SRAM has only a typical timing view, which is derated by 10%.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function | bit exact with the model | 12 of 12 bench runs pass | `make function` |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `make function` |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 80% | `make function` |
+| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +48.1 ps after detailed placement, ideal clocks | `runs/place-2.rst` |
+| Core clock hold, FF, 10 ps | slack >= 0 | -6.3 ps before the clock tree and hold repair | `runs/place-2.rst` |
+| SLVT share of cells | at most 32% | 28.4% at synthesis | `runs/place-2.rst` |
+| Outline | 1.2:1 at 52% utilization | core 198.7 x 167.4 um, 53.3% after placement | `runs/place-2.rst` |
+| Throughput goal (locked for LANES = 4) | at most 1,812 cycles per RBG | 2,540 at LANES = 2 (open) | bench `workload` |
+| Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
+| Idle standard-cell power | at most 15% of full load | not measured | |
+| Routing, M1 to M7, power on M8 and M9 | | not routed | |
+| Static IR drop | at most 2% per rail | not measured | |
+| Sign-off timing, DRC, LVS | SIGNOFF PASS | not run: no routed database | |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | specification: function, Q formats, bank map, schedule, clocks, resets, scan, floorplan |
+| `doc/interface.rst` | ports, registers, reset behaviour and the order of colliding requests |
+| `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
+| `runs/runs.rst` | the run table, with a record of each run that decided something |
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (read `signoff help`), which judges
+the design: only its verdict SIGNOFF PASS signs the block off. It also uses OpenROAD,
+OpenROAD-flow-scripts with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus
+Verilog, Python 3.11 with pytest, and KLayout.
+
+## Tests
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's own tests, `signoff run signoff/nice.toml --only lock,design,bench,coverage,mutants`,
+the four-state reset simulation (and its planted fault), the flow through global placement with
+its constraint, macro and supply checks, `signoff run --early` on the placed database, and the
+floorplan check (and its planted fault).
+
+`make place` runs the flow through detailed placement and its timing report. Make `build` a link
+to a folder outside the checkout to keep results across checkouts; each stage is redone when the
+content of its inputs changes.
+
+## Status
+
+Closed: the specification, the reference model, the RTL of every unit with all six SRAMs at full
+size, the testbench (bit exact, coverage and mutants at their bars), the lane count from the
+first synthesis, the constraints of both modes, and the flow through detailed placement with setup
+met at SS.
+
+Open: scan stitching, the clock trees, hold repair, routing, fill and GDS, the complete sign-off
+run, the idle power, IR drop and scan shift scripts, and RTL freeze. The throughput goal is listed
+in `signoff/pending`, because it was set for four lanes.
+
+Figures in this file come from the commit that adds them; the run records in `runs/` name their
+runs.
