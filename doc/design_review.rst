@@ -78,7 +78,8 @@ Plan review
      - Each pin edge gets its own channel of at least 20 um, facing edges share at least 40 um;
        south banks mirrored; hold buffers on the band side.
      - global route with no overflow, congestion map in the run record
-     - open
+     - passes at global route before the clock tree (no overflow on M2 to M7,
+       ``runs/groute-1.rst``); to be repeated with the tree and hold buffers
    * - DR-9
      - With one row per lane group, lane counts other than four do not scale.
      - medium
@@ -90,8 +91,9 @@ Plan review
      - At 0.13 um2 a cell, the first outline would sit near 57% utilization.
      - medium
      - Outline set from the synthesized area at RTL freeze; scripts take the core size by query.
-     - first synthesis count and area in ``runs/``; utilization by ``scripts/check_floorplan.py``
-     - open
+     - first synthesis count and area in ``runs/sizing.rst``; utilization by
+       ``scripts/check_floorplan.py`` on the placed design (53.3%, ``runs/place-2.rst``)
+     - passes
 
 Specification review
 --------------------

@@ -444,6 +444,15 @@ bank X      south, after RE 1     MX           west, toward RE 1
 bank T      south, after bank X   R180         east
 ==========  ====================  ===========  ==========================
 
+The floorplan stage sizes the core from the scan-replaced netlist. At LANES = 2 the standard cells
+take 7,958.6 um2 and the six SRAMs 9,336.6 um2, so 52% utilization needs 33,260 um2. An aspect of
+1.2 gives 199.8 x 166.5 um, which rounds to whole rows (0.27 um) and a row count that is a multiple
+of four: 198.72 x 167.40 um, with a 5.4 um margin to a die of 209.52 x 178.20 um. The SRAMs take
+2 x 46.8 um of the height, which leaves a centre band of 73.8 um for the datapath. Across the
+width, RE buffer 0 (33.25 um), its 40 um shared channel, banks R and S (66.5 um) and a 20 um
+channel leave about 39 um at the east end for ``stream_out`` and ``apb_regs``. The outline is set
+again from the synthesized area at RTL freeze.
+
 Each pin edge has its own channel of at least 20 um, and two pin edges that face each other share
 one of at least 40 um. The hold buffers of the SRAM inputs (about five for each pin) go on the band
 side of the channels. The MAC lanes, their operand registers and ``matrix_post`` occupy the centre

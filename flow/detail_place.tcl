@@ -4,14 +4,12 @@ source flow/load.tcl
 load_timing build/flow/results/3_1_global_place.odb
 estimate_parasitics -placement
 
+# Release the test controls. Both switch in test, and repair skips a net under
+# case analysis, which left scan_en driving every SE pin from one buffer.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 # Buffer the ports
 buffer_ports -inputs -outputs
-# buffer_ports skips inputs under case analysis, so the test controls get theirs here.
-set buffer_cell BUFx4_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
-foreach port {scan_en scan_mode} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name ${port}_buffer
-}
 
 # Give each tied input its own tie cell
 set tie_cell TIELOx1_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]

@@ -50,17 +50,18 @@ set whitening [concat m_axis_tvalid m_axis_tready m_axis_tlast [bus m_axis_tuser
 set_io_pin_constraint -pin_names $whitening -region right:*
 set_io_pin_constraint -pin_names $whitening -group -order
 
-# APB, clocks and resets on the north edge, over the APB slave
+# APB, clocks and resets on the north edge, east of the macros
 set north [concat core_clk core_rst_n apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
     [bus apb_paddr 12] [bus apb_pwdata 32] [bus apb_prdata 32]]
 set_io_pin_constraint -pin_names $north -region top:$east_of_macros-$core_right
 set_io_pin_constraint -pin_names $north -group -order
 
-# Scan on the south edge
+# Scan on the south edge, east of the macros
 set scan [concat scan_en scan_mode [bus scan_in 9] [bus scan_out 9]]
 set_io_pin_constraint -pin_names $scan -region bottom:$east_of_macros-$core_right
 set_io_pin_constraint -pin_names $scan -group -order
 
+# Place the pins four tracks apart on M4 and M5
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 save_stage build/flow/results/2_3_pins.odb

@@ -44,3 +44,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - not run
      - 8,404
      - ``place-2.rst``
+   * - global-route estimate of placement 2
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 8,404
+     - ``groute-1.rst``
