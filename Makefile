@@ -93,6 +93,14 @@ $(REPORTS)/3_3_place_timing.rpt: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/repor
 	$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOGS)/3_3_report_timing.log
 
 # ------------------------------------------------------------------------------
+# Global-route estimate of the placed design, for the channel check of the floorplan
+
+.PHONY: route-estimate
+route-estimate: $(RESULTS)/3_2_detail_place.odb
+	$(OPENROAD) flow/route_estimate.tcl 2>&1 | tee $(LOGS)/3_4_route_estimate.log
+	openroad -no_init -exit -python scripts/congestion_picture.py $(RESULTS)/3_4_route_estimate.odb $(REPORTS)/3_4_congestion.png
+
+# ------------------------------------------------------------------------------
 # Checks
 
 .PHONY: flow-ci early check-floorplan check-floorplan-fails
@@ -110,21 +118,6 @@ check-floorplan: $(RESULTS)/3_2_detail_place.odb
 # Check a copy with one macro turned and one pin moved, which must fail
 check-floorplan-fails: $(RESULTS)/3_2_detail_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py --expect-failure $<
-
-# ------------------------------------------------------------------------------
-# Housekeeping
-
-.PHONY: clean-flow
-clean-flow:
-	rm -rf $(BUILD)
-
-# ------------------------------------------------------------------------------
-# Global-route estimate of the placed design, for the channel check of the floorplan
-
-.PHONY: route-estimate
-route-estimate: $(RESULTS)/3_2_detail_place.odb
-	$(OPENROAD) flow/route_estimate.tcl 2>&1 | tee $(LOGS)/3_4_route_estimate.log
-	openroad -no_init -exit -python scripts/congestion_picture.py $(RESULTS)/3_4_route_estimate.odb $(REPORTS)/3_4_congestion.png
 
 # ------------------------------------------------------------------------------
 # Function and continuous integration
@@ -149,3 +142,10 @@ reset-check:
 ci: model-test function reset-check flow-ci $(RESULTS)/3_2_detail_place.odb
 	signoff run signoff/nice.toml --early $(RESULTS)/3_2_detail_place.odb --out $(SIGNOFF_OUT)/early
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
