@@ -92,7 +92,7 @@ Plan review
      - medium
      - Outline set from the synthesized area at RTL freeze; scripts take the core size by query.
      - first synthesis count and area in ``runs/sizing.rst``; utilization by
-       ``scripts/check_floorplan.py`` on the placed design (53.3%, ``runs/place-2.rst``)
+       ``scripts/check_floorplan.py`` on the placed design (53.5%, ``runs/place-2.rst``)
      - passes
 
 Specification review

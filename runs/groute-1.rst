@@ -11,20 +11,20 @@ The picture shades each point by the number of route guides over it (white none,
 250); the SRAMs are outlined in blue. The final congestion report::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   M2              748148        262450           35.08%             0 /  0 /  0
-   M3              972065        337784           34.75%             0 /  0 /  0
-   M4              745755        219622           29.45%             0 /  0 /  0
-   M5              808298        177056           21.90%             0 /  0 /  0
-   M6              614422        149777           24.38%             0 /  0 /  0
-   M7              620165         36328            5.86%             0 /  0 /  0
-   Total          4508853       1183017           26.24%             0 /  0 /  0
+   M2              748121        261590           34.97%             0 /  0 /  0
+   M3              972065        339626           34.94%             0 /  0 /  0
+   M4              745755        220220           29.53%             0 /  0 /  0
+   M5              808298        176438           21.83%             0 /  0 /  0
+   M6              614422        150120           24.43%             0 /  0 /  0
+   M7              620165         35321            5.70%             0 /  0 /  0
+   Total          4508826       1183315           26.24%             0 /  0 /  0
 
-   [INFO GRT-0018] Total wirelength: 803947 um
-   [INFO GRT-0014] Routed nets: 71246
+   [INFO GRT-0018] Total wirelength: 804311 um
+   [INFO GRT-0014] Routed nets: 71389
 
 No layer overflows, and the channel mouths at the SRAM pin edges (the 40.03 um channel between
 RE buffer 0 and bank R, and the 58.94 um channels east of banks S and T) carry no more demand
-than the centre band. Global routing took 3 minutes 54 seconds on 4 threads.
+than the centre band. Global routing took 2 minutes on 6 threads.
 
 Not covered: the clock trees and the hold buffers on the SRAM inputs (about five for each pin),
 which will add demand in the channels; detailed routing.

@@ -23,8 +23,11 @@ The worst setup path now runs inside the smoother, from a registered input word 
 buffered fan-out of 10 to a difference register, with 48 ps to spare. Placed setup at SS therefore
 meets the period with scan flops and clock gates in, against -1,262 ps in placement 1.
 
-The floorplan check (``scripts/check_floorplan.py``) passed on this database: utilization of
-cells and macros 53.3%, every macro in its drawn orientation and flush with its core edge, pin
+The detailed placement stage releases the case analysis on ``scan_en`` and ``scan_mode`` before
+buffering, so that repair builds a buffer tree for the 7,078 scan-enable pins; the timing report
+holds them at 0 again. Placed cell area is 8,454.7 um2. The floorplan check
+(``scripts/check_floorplan.py``) passed on this database: utilization of
+cells and macros 53.5%, every macro in its drawn orientation and flush with its core edge, pin
 edge channels of 40.03 um where two face each other and 58.94 um elsewhere.
 
 Not yet done: the clock tree, hold repair (FF hold is -6.3 ps before the tree), routing and the

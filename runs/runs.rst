@@ -42,7 +42,7 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - -6.3 (FF, before the tree)
      - not run
      - not run
-     - 8,404
+     - 8,455
      - ``place-2.rst``
    * - global-route estimate of placement 2
      - global route
@@ -51,5 +51,5 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - not timed
      - 0
      - not run
-     - 8,404
+     - 8,455
      - ``groute-1.rst``

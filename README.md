@@ -22,7 +22,7 @@ the SRAM has only a typical timing view, which is derated by 10%.
 | Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +48.1 ps after detailed placement, ideal clocks | `runs/place-2.rst` |
 | Core clock hold, FF, 10 ps | slack >= 0 | -6.3 ps before the clock tree and hold repair | `runs/place-2.rst` |
 | SLVT share of cells | at most 32% | 28.4% at synthesis | `runs/place-2.rst` |
-| Outline | 1.2:1 at 52% utilization | core 198.7 x 167.4 um, 53.3% after placement | `runs/place-2.rst` |
+| Outline | 1.2:1 at 52% utilization | core 198.7 x 167.4 um, 53.5% after placement | `runs/place-2.rst` |
 | Throughput goal (locked for LANES = 4) | at most 1,812 cycles per RBG | 2,540 at LANES = 2 (open) | bench `workload` |
 | Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
 | Idle standard-cell power | at most 15% of full load | not measured | |
