@@ -27,5 +27,6 @@ stands in ``signoff/pending`` with that figure until it is restated for two lane
 The SLVT share at synthesis is 33.3%, above the 32% cap; the flow must swap SLVT cells that
 have slack back to LVT after placement.
 
-Figures from synthesis runs of this commit's RTL at each lane count, logs under
-``build/flow/logs/1_synth.log`` of each run (not committed).
+Figures from synthesis of the RTL of commit 15e2406 at each lane count (logs not committed).
+After the pipelining recorded in ``place-2.rst``, synthesis at LANES = 2 gives 60,097 cells and
+16,548 um2, 28.4% SLVT, and a capped RBG takes 3,347 cycles.
