@@ -76,47 +76,152 @@ $(RESULTS)/2_5_pdn.odb: $(RESULTS)/2_4_tapcell.odb $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_5_pdn.log
 
 # ------------------------------------------------------------------------------
-# Placement, through detailed placement and its timing report
+# Placement, scan stitching, detailed placement and its timing report
 
 .PHONY: place
-place: $(REPORTS)/3_3_place_timing.rpt
+place: $(REPORTS)/3_4_place_timing.rpt
 
 $(STAMPS)/detail_place $(STAMPS)/report_timing: STAGE_INPUTS = constraints/func.sdc
 
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_5_pdn.odb $(STAMPS)/global_place
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/detail_place
-	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_2_detail_place.log
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/scan_stitch
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(REPORTS)/3_3_place_timing.rpt: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/report_timing
+$(RESULTS)/3_3_detail_place.odb: $(RESULTS)/3_2_scan_stitch.odb $(STAMPS)/detail_place
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail_place.log
+
+$(REPORTS)/3_4_place_timing.rpt: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/report_timing
 	$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOGS)/3_3_report_timing.log
 
 # ------------------------------------------------------------------------------
 # Global-route estimate of the placed design, for the channel check of the floorplan
 
 .PHONY: route-estimate
-route-estimate: $(RESULTS)/3_2_detail_place.odb
-	$(OPENROAD) flow/route_estimate.tcl 2>&1 | tee $(LOGS)/3_4_route_estimate.log
-	openroad -no_init -exit -python scripts/congestion_picture.py $(RESULTS)/3_4_route_estimate.odb $(REPORTS)/3_4_congestion.png
+route-estimate: $(RESULTS)/3_3_detail_place.odb
+	$(OPENROAD) flow/route_estimate.tcl 2>&1 | tee $(LOGS)/3_5_route_estimate.log
+	openroad -no_init -exit -python scripts/congestion_picture.py $(RESULTS)/3_5_route_estimate.odb $(REPORTS)/3_5_congestion.png
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing, fill and GDS
+
+ROUTE_THREADS ?= 8
+ROUTER := /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -threads $(ROUTE_THREADS) -exit
+PLATFORM_DIR_PATH := $(FLOW_HOME)/platforms/$(PLATFORM)
+CELL_VTS := $(subst VT,,$(ASAP7_USE_VT))
+CELL_LEFS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR_PATH)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR_PATH)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route final gds
+cts: $(RESULTS)/4_1_cts.odb
+route: $(RESULTS)/5_2_detail_route.odb
+final: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
+
+$(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/final: STAGE_INPUTS = constraints/func.sdc
+$(STAMPS)/detail_route: STAGE_INPUTS = "ROUTE_THREADS=$(ROUTE_THREADS)"
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/clock_tree
+	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/global_route
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+$(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/detail_route
+	$(ROUTER) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
+
+$(RESULTS)/final.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
+
+# Stream the GDS with KLayout, from a run-time copy of the platform's layer
+# technology that points at the LEF views. The SRAM has no layout in the kit,
+# so its cell stays empty.
+$(RESULTS)/final.gds: $(RESULTS)/final.odb
+	mkdir -p $(BUILD)/objects
+	cp $(PLATFORM_DIR_PATH)/lef/asap7_tech_1x_201209.lef $(BUILD)/objects/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR_PATH)/KLayout/asap7.lyt \
+		--output $(BUILD)/objects/klayout.lyt --lef-files $(BUILD)/objects/klayout_tech.lef $(CELL_LEFS) $(ADDITIONAL_LEFS) \
+		--reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY=$(SRAM_MASTER) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/objects/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_2_gds.log
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views: abstract, timing models at SS and FF, netlist, constraints, parasitics
+
+.PHONY: views
+views: $(BUILD)/views/nice_ff.lib
+
+# Write each timing model in a session of its own, because with both corners
+# loaded the fast model takes the slow clock-to-output.
+$(BUILD)/views/nice_ff.lib: $(RESULTS)/final.odb flow/views.tcl
+	mkdir -p $(BUILD)/views
+	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_1_views_ss.log
+	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_2_views_ff.log
+
+# ------------------------------------------------------------------------------
+# Sign-off: the signoff command on the final layout, then the project's own checks
+
+.PHONY: signoff own-checks
+
+OWN_CHECKS := reset-check slvt-check utilization-check scan-check power-check clock-check
+.PHONY: $(OWN_CHECKS)
+
+slvt-check: $(RESULTS)/final.odb
+	python3 scripts/slvt_share.py $(RESULTS)/final.v
+	python3 scripts/slvt_share.py --fault
+
+utilization-check: $(RESULTS)/final.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py $(RESULTS)/final.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py --expect-failure $(RESULTS)/final.odb
+
+scan-check: $(RESULTS)/final.odb
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/final.v --chains $(RESULTS)/scan_chains.json
+	python3 scripts/scan_shift.py --fault --netlist $(RESULTS)/final.v --chains $(RESULTS)/scan_chains.json
+
+power-check: $(RESULTS)/final.odb
+	python3 scripts/idle_power.py --odb $(RESULTS)/final.odb --netlist $(RESULTS)/final.v --spef $(RESULTS)/final.spef
+	python3 scripts/idle_power.py --fault --odb $(RESULTS)/final.odb --netlist $(RESULTS)/final.v --spef $(RESULTS)/final.spef
+
+clock-check: $(RESULTS)/final.odb
+	openroad -no_init -exit -python scripts/clock_report.py --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
+	openroad -no_init -exit -python scripts/clock_report.py --fault --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
+
+# Run every own check, so that one failure does not hide the others
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+signoff: $(RESULTS)/final.gds views
+	@status=0; \
+	signoff run signoff/nice.toml --out $(SIGNOFF_OUT)/nice || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks
 
 .PHONY: flow-ci early check-floorplan check-floorplan-fails
 
-# Synthesis through global placement, then the constraint, macro and supply checks
-flow-ci: $(RESULTS)/3_1_global_place.odb
+# Synthesis through global placement and scan stitching, then the constraint,
+# macro and supply checks
+flow-ci: $(RESULTS)/3_2_scan_stitch.odb
 	$(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
 
-early: $(RESULTS)/3_2_detail_place.odb
+early: $(RESULTS)/3_3_detail_place.odb
 	signoff run signoff/nice.toml --early $<
 
-check-floorplan: $(RESULTS)/3_2_detail_place.odb
+check-floorplan: $(RESULTS)/3_3_detail_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
 
 # Check a copy with one macro turned and one pin moved, which must fail
-check-floorplan-fails: $(RESULTS)/3_2_detail_place.odb
+check-floorplan-fails: $(RESULTS)/3_3_detail_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py --expect-failure $<
 
 # ------------------------------------------------------------------------------
@@ -139,8 +244,8 @@ reset-check:
 	python3 scripts/reset_xcheck.py --fault
 
 # The floorplan check needs legal placement, so CI goes on to detailed placement.
-ci: model-test function reset-check flow-ci $(RESULTS)/3_2_detail_place.odb
-	signoff run signoff/nice.toml --early $(RESULTS)/3_2_detail_place.odb --out $(SIGNOFF_OUT)/early
+ci: model-test function reset-check flow-ci $(RESULTS)/3_3_detail_place.odb
+	signoff run signoff/nice.toml --early $(RESULTS)/3_3_detail_place.odb --out $(SIGNOFF_OUT)/early
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
 
 # ------------------------------------------------------------------------------

@@ -417,12 +417,41 @@ Scan
 Every flop but the first stage of each synchronizer is a scan flop on one of nine chains: chains 0
 to 7 hold the ``core_clk`` flops and chain 8 the ``apb_pclk`` flops, with ``scan_in[k]`` and
 ``scan_out[k]`` as ends. No chain ends on a synchronizer's first stage. The RTL declares the scan
-ports and ties ``scan_out`` low. The flow swaps flops for SDFH cells and stitches them by location.
+ports and ties ``scan_out`` low. The flow swaps flops for SDFH cells after synthesis and stitches
+the chains after global placement, when every flop has a location.
+
+The ``core_clk`` flops (6,992 at LANES = 2) are sorted from west to east and cut into eight strips
+of 874 flops each. Within a strip, the chain runs north through the western half of the flops and
+back south through the eastern half, so that it starts and ends at the south edge, where the scan
+ports are placed. The 70 ``apb_pclk`` flops form chain 8 in the same way. A chain may pass between
+units, and so between clock gates of one clock, because ``scan_en`` opens every gate and the tree
+balances the gated branches. The stitch stage writes the order of every chain to
+``scan_chains.json`` beside the database, which the shift simulation reads.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 100 MHz. ``scan_en``
 opens every clock gate, and ``scan_mode`` holds the outputs of the reset synchronizers inactive,
 so no flop is reset while shifting. SDFH has only an inverting output, so each chain inverts the
 data at every stage.
+
+Clock trees
+-----------
+
+Both trees are built after detailed placement from LVT buffers (BUFx12 at the root, BUFx12, BUFx8
+and BUFx4 below), with clock wires estimated on M5, whose resistance is about a third of the
+default estimate. Each clock gate roots a subtree of its own, and the tree builder balances the
+gates against the free-running registers.
+
+The SRAM clock pins are taken off their nets before the tree is built and are then connected to
+the register leaf of the same gated clock whose driver is nearest to the pin. Left on their nets,
+the SRAMs would get a macro tree of their own and be clocked well ahead of the registers that
+capture their read data and drive their inputs.
+
+After the tree the constraints are read again with the clocks propagated, so that the port
+budgets count from the mean clock arrival at the registers. Setup is repaired at SS with a margin
+of 5 ps, then hold at SS and FF together with a margin of 15 ps, which leaves room for the change
+from estimated to extracted parasitics. Both repairs run again on global-route parasitics. The
+scan controls are left free in these repairs, so that the shift paths from QN to SI also get hold
+buffers.
 
 Floorplan
 ---------
@@ -447,11 +476,11 @@ bank T      south, after bank X   R180         east
 The floorplan stage sizes the core from the scan-replaced netlist. At LANES = 2 the standard cells
 take 7,958.6 um2 and the six SRAMs 9,336.6 um2, so 52% utilization needs 33,260 um2. An aspect of
 1.2 gives 199.8 x 166.5 um, which rounds to whole rows (0.27 um) and a row count that is a multiple
-of four: 198.72 x 167.40 um, with a 5.4 um margin to a die of 209.52 x 178.20 um. The SRAMs take
+of four: 198.72 x 167.40 um, with a 5.4 um margin to a die of 209.52 x 178.20 um (37,337 um2).
+This outline is frozen with the RTL, and the flow takes it as ``CORE_SIZE``. The SRAMs take
 2 x 46.8 um of the height, which leaves a centre band of 73.8 um for the datapath. Across the
 width, RE buffer 0 (33.25 um), its 40 um shared channel, banks R and S (66.5 um) and a 20 um
-channel leave about 39 um at the east end for ``stream_out`` and ``apb_regs``. The outline is set
-again from the synthesized area at RTL freeze.
+channel leave about 39 um at the east end for ``stream_out`` and ``apb_regs``.
 
 Each pin edge has its own channel of at least 20 um, and two pin edges that face each other share
 one of at least 40 um. The hold buffers of the SRAM inputs (about five for each pin) go on the band

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 read_timing_views
-read_db build/flow/results/3_1_global_place.odb
+read_db build/flow/results/3_2_scan_stitch.odb
 
 set failures {}
 proc fail {message} {

@@ -36,8 +36,9 @@ export SCAN_EXCLUDE = */sync_first*
 # Floorplan
 export CORE_UTILIZATION   = 52
 export CORE_ASPECT        = 1.2
-# Set to "width height" in um to freeze the core.
-export CORE_SIZE          =
+# Frozen core, from the scan netlist's cells (7,958.6 um2) and the six macros
+# (9,336.6 um2) at 52% and 1.2 to 1, rounded to whole rows and sites
+export CORE_SIZE          = 198.72 167.40
 # A margin of 5.4 um puts the core corner on both the row and the M4 track grid.
 export CORE_MARGIN        = 5.4
 export PIN_EDGE_CHANNEL   = 20
@@ -50,6 +51,7 @@ export PLACE_DENSITY     = 0.62
 # Signals route on M2 to M7 over the M1 cell pins. M8 and M9 carry only power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_LAYER   = M4
 
 # Threads
 export NUM_CORES = 6

@@ -1,12 +1,12 @@
 # Detailed placement
 
 source flow/load.tcl
-load_timing build/flow/results/3_1_global_place.odb
+load_timing build/flow/results/3_2_scan_stitch.odb
 estimate_parasitics -placement
 
-# Release the test controls. Both switch in test, and repair skips a net under
-# case analysis, which left scan_en driving every SE pin from one buffer.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# Release the test controls, because repair skips a net under case analysis,
+# which left scan_en driving every SE pin from one buffer.
+release_test_controls
 
 # Buffer the ports
 buffer_ports -inputs -outputs
@@ -30,4 +30,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-save_stage build/flow/results/3_2_detail_place.odb
+save_stage build/flow/results/3_3_detail_place.odb

@@ -21,13 +21,45 @@ proc read_timing_views {} {
 }
 
 # Read a database and its constraints, with the views at both corners
-proc load_timing {database} {
+proc load_timing {database {clock_tree_built 0}} {
+    set ::clock_tree_built $clock_tree_built
     read_timing_views
     read_db $database
     read_sdc constraints/func.sdc
     source $::platform/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Release the test controls. Both switch in test, and the flow's repairs must
+# see the scan paths and the scan_en net.
+proc release_test_controls {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+# Report setup and hold at both corners, with the worst paths of each clock
+proc write_timing_report {report} {
+    set summary {}
+    foreach {corner check} {ss max ff min ss min ff max} {
+        set scene [sta::find_scene $corner]
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+        lappend summary [format "%-2s %-5s worst slack %8.1f ps  total negative slack %10.1f ps" \
+            $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+    puts [join $summary \n]
+    set channel [open $report.tmp w]
+    puts $channel [join $summary \n]
+    puts $channel "\nslew, capacitance and fanout violators:"
+    close $channel
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.tmp
+    report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 >> $report.tmp
+    report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 >> $report.tmp
+    file rename -force $report.tmp $report
+    puts "timing report in $report"
 }
 
 # Write a database whole or not at all

@@ -1,0 +1,26 @@
+# Fill, final database, netlist and parasitics
+
+source flow/load.tcl
+load_timing build/flow/results/5_2_detail_route.odb 1
+
+# Fill every empty site of every row
+set fill_cells {}
+foreach vt $::env(ASAP7_USE_VT) {
+    lappend fill_cells FILLERxp5_ASAP7_75t_[string map {VT ""} $vt]
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the database, DEF and netlist
+save_stage build/flow/results/final.odb
+write_def build/flow/results/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/flow/results/final.v
+
+# Extract parasitics and report timing on them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/results/final.spef
+read_spef -corner ss build/flow/results/final.spef
+read_spef -corner ff build/flow/results/final.spef
+write_timing_report build/flow/reports/6_1_final_timing.rpt
