@@ -147,6 +147,8 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/objects/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_2_gds.log
 	mv $@.tmp $@
+	klayout -zz -rd gds=$@ -rd png=$(REPORTS)/final.png -rd lyp=$(PLATFORM_DIR_PATH)/KLayout/asap7.lyp \
+		-r scripts/gds_picture.py
 
 # ------------------------------------------------------------------------------
 # Hand-off views: abstract, timing models at SS and FF, netlist, constraints, parasitics

@@ -8,10 +8,11 @@ view = pya.LayoutView()
 view.load_layout(gds, True)  # noqa: F821
 view.load_layer_props(lyp)  # noqa: F821
 view.max_hier()
-view.zoom_fit()
 
-# Keep the picture at the die's aspect
-box = view.box()
-height = int(WIDTH * box.height() / box.width())
+# Frame the die and keep its aspect
+die = view.active_cellview().cell.dbbox()
+height = int(WIDTH * die.height() / die.width())
+view.resize(WIDTH, height)
+view.zoom_box(die)
 view.save_image(png, WIDTH, height)  # noqa: F821
-print(f"gds picture: {png}, {WIDTH} x {height} pixels")  # noqa: F821
+print(f"gds picture: {png}, {WIDTH} x {height} pixels, die {die.width():.2f} x {die.height():.2f} um")  # noqa: F821
