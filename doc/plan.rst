@@ -421,12 +421,18 @@ ports and ties ``scan_out`` low. The flow swaps flops for SDFH cells after synth
 the chains after global placement, when every flop has a location.
 
 The ``core_clk`` flops (6,992 at LANES = 2) are sorted from west to east and cut into eight strips
-of 874 flops each. Within a strip, the chain runs north through the western half of the flops and
-back south through the eastern half, so that it starts and ends at the south edge, where the scan
-ports are placed. The 70 ``apb_pclk`` flops form chain 8 in the same way. A chain may pass between
+of 874 flops each. Within a strip, the chain takes the flops of one clock net (one clock gate's
+output or the free-running clock) at a time, from west to east, so that few links cross between
+the subtrees of different gates, where the arrival difference would call for hold buffers. Through
+the flops of each clock net the chain runs north along the western half and back south along the
+eastern half, so that it starts and ends near the south edge, where the scan ports are placed. The 70 ``apb_pclk`` flops form chain 8 in the same way. A chain may pass between
 units, and so between clock gates of one clock, because ``scan_en`` opens every gate and the tree
 balances the gated branches. The stitch stage writes the order of every chain to
 ``scan_chains.json`` beside the database, which the shift simulation reads.
+
+The requirements give the scan ports no budget. They are constrained like the whitening stream in
+functional mode (500 ps each way for chains 0 to 7, 5 ns for chain 8 on ``apb_pclk``) and with
+half the period (5 ns) while shifting.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 100 MHz. ``scan_en``
 opens every clock gate, and ``scan_mode`` holds the outputs of the reset synchronizers inactive,

@@ -47,7 +47,10 @@ export MACRO_HALO         = 2.16
 export TAP_DISTANCE       = 25
 
 # Placement and routing
-export PLACE_DENSITY     = 0.62
+# Spread the cells at 50%. At 62% the centre band was packed while the free
+# rows east of banks S and T stayed empty, and detailed routing stalled near
+# 12,000 violations on M2 to M4.
+export PLACE_DENSITY     = 0.50
 # Signals route on M2 to M7 over the M1 cell pins. M8 and M9 carry only power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

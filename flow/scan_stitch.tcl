@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    set entry [list $inst $x $y]
+    set entry [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
     switch [clock_source [[$inst findITerm CLK] getNet]] {
         core_clk {lappend core_flops $entry}
         apb_pclk {lappend apb_flops $entry}
@@ -37,10 +37,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $core_flops] core_clk flops, [llength $apb_flops] apb_pclk flops"
 
-# Order one strip of flops north along its west half and back south along its
-# east half, so that each chain starts and ends at the south edge, where the
-# scan ports are placed.
-proc strip_order {flops} {
+# Order the flops of one clock net north along their western half and back
+# south along their eastern half, so that the run starts and ends at the south
+# edge, where the scan ports are placed
+proc snake_order {flops} {
     set by_x [lsort -integer -index 1 $flops]
     set half [expr {[llength $by_x] / 2}]
     set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
@@ -48,6 +48,30 @@ proc strip_order {flops} {
     set order {}
     foreach entry [concat $west $east] {
         lappend order [lindex $entry 0]
+    }
+    return $order
+}
+
+# Order a strip one clock net at a time, from west to east. A chain that
+# passed back and forth between clock gates would step across the arrival
+# difference of their subtrees at every link, and each such link needs hold
+# buffers.
+proc strip_order {flops} {
+    set groups [dict create]
+    foreach entry $flops {
+        dict lappend groups [lindex $entry 3] $entry
+    }
+    set placed {}
+    dict for {net members} $groups {
+        set total 0
+        foreach entry $members {
+            incr total [lindex $entry 1]
+        }
+        lappend placed [list [expr {$total / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 $placed] {
+        set order [concat $order [snake_order [lindex $group 1]]]
     }
     return $order
 }

@@ -53,3 +53,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - not run
      - 8,455
      - ``groute-1.rst``
+   * - route 1, density 0.62, first clock tree
+     - detailed route, stopped in its fourth pass
+     - +9.0 (global route)
+     - 0
+     - +13.8 (global route)
+     - 0
+     - 12,071 router markers after pass 2
+     - 9,199
+     - ``route-1.rst``

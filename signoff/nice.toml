@@ -18,6 +18,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports, south edge, which the specification gives no budget: the
+# same 500 ps as the east stream at 1 GHz, half the period while shifting
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # SRAM behavioural model, since the kit ships a stub
 [[macro]]
 name = "fakeram7_64x256"
