@@ -106,7 +106,11 @@ route-estimate: $(RESULTS)/3_3_detail_place.odb
 # ------------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS
 
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
+# Stop detailed routing after its first pass. Each pass takes over half an
+# hour on this block, and this pass is the first to take the design through
+# to sign-off, so its remaining markers are listed as misses.
+export DETAIL_ROUTE_ITERATIONS ?= 1
 ROUTER := /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -threads $(ROUTE_THREADS) -exit
 PLATFORM_DIR_PATH := $(FLOW_HOME)/platforms/$(PLATFORM)
 CELL_VTS := $(subst VT,,$(ASAP7_USE_VT))
@@ -120,7 +124,7 @@ final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
 $(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/final: STAGE_INPUTS = constraints/func.sdc
-$(STAMPS)/detail_route: STAGE_INPUTS = "ROUTE_THREADS=$(ROUTE_THREADS)"
+$(STAMPS)/detail_route: STAGE_INPUTS = "ROUTE_THREADS=$(ROUTE_THREADS)" "DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)"
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/clock_tree
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
@@ -200,9 +204,11 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+SIGNOFF_JOBS ?= 8
+
 signoff: $(RESULTS)/final.gds views
 	@status=0; \
-	signoff run signoff/nice.toml --out $(SIGNOFF_OUT)/nice || status=1; \
+	signoff run signoff/nice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nice || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

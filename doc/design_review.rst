@@ -78,8 +78,8 @@ Plan review
      - Each pin edge gets its own channel of at least 20 um, facing edges share at least 40 um;
        south banks mirrored; hold buffers on the band side.
      - global route with no overflow, congestion map in the run record
-     - passes at global route before the clock tree (no overflow on M2 to M7,
-       ``runs/groute-1.rst``); to be repeated with the tree and hold buffers
+     - passes at global route before the tree (``runs/groute-1.rst``) and after the tree and
+       hold repair (no overflow on M2 to M7, ``runs/route-1.rst``)
    * - DR-9
      - With one row per lane group, lane counts other than four do not scale.
      - medium

@@ -62,3 +62,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 12,071 router markers after pass 2
      - 9,199
      - ``route-1.rst``
+   * - RTL freeze
+     - outline set
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,959 with scan, before placement
+     - ``freeze.rst``

@@ -53,24 +53,42 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's own tests, `signoff run signoff/nice.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset simulation (and its planted fault), the flow through global placement with
-its constraint, macro and supply checks, `signoff run --early` on the placed database, and the
-floorplan check (and its planted fault).
+the four-state reset simulation (and its planted fault), the flow through global placement and
+scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed
+database, and the floorplan and scan check (and its planted fault).
 
-`make place` runs the flow through detailed placement and its timing report. Make `build` a link
-to a folder outside the checkout to keep results across checkouts; each stage is redone when the
-content of its inputs changes.
+## Flow and sign-off
 
-## Status
+Make `build` a link to a folder outside the checkout to keep results across checkouts. Each
+stage is redone when the content of its inputs changes, and saves its database in
+`build/flow/results`.
 
-Closed: the specification, the reference model, the RTL of every unit with all six SRAMs at full
-size, the testbench (bit exact, coverage and mutants at their bars), the lane count from the
-first synthesis, the constraints of both modes, and the flow through detailed placement with setup
-met at SS.
+| Target | Result |
+|---|---|
+| `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, detailed placement and its timing report |
+| `make cts` | clock trees with setup and hold repair at SS and FF |
+| `make route` | global routing with a second repair, then detailed routing |
+| `make gds` | fill, the final database, netlist and parasitics, the GDS and its picture |
+| `make views` | abstract LEF, timing models at SS and FF, netlist, SDC and SPEF in `build/flow/views` |
+| `make signoff` | all of the above, `signoff run signoff/nice.toml` on the final layout, and the own checks |
+| `make own-checks` | the project's own checks, each with a run that must fail on a bad input |
 
-Open: scan stitching, the clock trees, hold repair, routing, fill and GDS, the complete sign-off
-run, the idle power, IR drop and scan shift scripts, and RTL freeze. The throughput goal is listed
-in `signoff/pending`, because it was set for four lanes.
+The own checks cover what the sign-off command does not measure:
 
-Figures in this file come from the commit that adds them; the run records in `runs/` name their
-runs.
+| Check | Script | Bar |
+|---|---|---|
+| Scan shift through every chain | `scripts/scan_shift.py` | each chain returns its input after exactly its length |
+| Four-state reset simulation | `scripts/reset_xcheck.py` | no control output unknown after reset |
+| Idle standard-cell power | `scripts/idle_power.py` | at most 15% of the sustained workload |
+| SLVT share of cells | `scripts/slvt_share.py` | at most 32% |
+| Utilization, outline, pins, chains | `scripts/check_floorplan.py` | 52% at freeze, 1.2:1, pin edges, nine chains |
+| Insertion delay and port-register skew | `scripts/clock_report.py` | insertion at most 400 ps at SS, port registers within 30 ps of their mean |
+
+## RTL freeze
+
+The RTL is frozen at LANES = 2. A later change to it needs a reason from a report, a review or a
+failing test. The synthesized netlist with scan flops has 7,958.6 um2 of standard cells and the
+six SRAMs take 9,336.6 um2, so 52% utilization needs 33,260 um2. At 1.2:1 and rounded to whole
+rows and sites the core is 198.72 x 167.40 um (33,266 um2) and the die 209.52 x 178.20 um
+(37,337 um2). `flow/config.mk` fixes this outline as `CORE_SIZE`, and the floorplan is built at it.
+CI runs coverage from the freeze on.
