@@ -64,10 +64,10 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - ``route-1.rst``
    * - RTL freeze
      - outline set
-     - 
-     - 
-     - 
-     - 
-     - 
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
      - 7,959 with scan, before placement
      - ``freeze.rst``
