@@ -107,8 +107,8 @@ route-estimate: $(RESULTS)/3_3_detail_place.odb
 # Clock tree, routing, fill and GDS
 
 ROUTE_THREADS ?= 12
-# Stop detailed routing after its first pass. Each pass takes over half an
-# hour on this block, and this pass is the first to take the design through
+# Stop detailed routing after pass 1, its second. Each pass takes 20 to 40
+# minutes on this block, and this is the first run to take the design through
 # to sign-off, so its remaining markers are listed as misses.
 export DETAIL_ROUTE_ITERATIONS ?= 1
 ROUTER := /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -threads $(ROUTE_THREADS) -exit
