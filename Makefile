@@ -148,9 +148,9 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 		--output $(BUILD)/objects/klayout.lyt --lef-files $(BUILD)/objects/klayout_tech.lef $(CELL_LEFS) $(ADDITIONAL_LEFS) \
 		--reference-dir $(RESULTS)
 	GDS_ALLOW_EMPTY=$(SRAM_MASTER) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS)/final.def \
-		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/objects/klayout.lyt \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RESULTS)/final.tmp.gds -rd tech_file=$(BUILD)/objects/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_2_gds.log
-	mv $@.tmp $@
+	mv $(RESULTS)/final.tmp.gds $@
 	klayout -zz -rd gds=$@ -rd png=$(REPORTS)/final.png -rd lyp=$(PLATFORM_DIR_PATH)/KLayout/asap7.lyp \
 		-r scripts/gds_picture.py
 

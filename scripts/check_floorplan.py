@@ -145,6 +145,8 @@ def main():
     for inst in block.getInsts():
         master = inst.getMaster()
         area = um(master.getWidth()) * um(master.getHeight())
+        if master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
+            continue
         if master.isBlock():
             macro_area += area
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_TIELOW", "CORE_TIEHIGH") \

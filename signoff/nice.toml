@@ -32,6 +32,54 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# APB bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset of the address is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register is at most 16 bits wide"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "these bits are zero in the identification word and lie above every other register"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_toggle", "u_apb_regs.status_request", "u_apb_regs.status_ack", "u_apb_regs.cfg_hold"]
+reason = "write toggle, four-phase status request and acknowledge, and the core reset indication, each through a two-flop bit_synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+reason = "APB reset pin into its two-flop reset_synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.sync_last"]
+reason = "synchronized APB reset into a synchronizer of the core domain, which then loads the shadow registers with their reset values"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_core_reset.sync_first"]
+reason = "core reset pin into the first stage of its synchronizer; the second stage is copied once for each unit, and every copy samples the one first stage on the same edge, so each has a full cycle to resolve"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.threshold_setting", "u_apb_regs.smooth_setting", "u_apb_regs.load_setting", "u_apb_regs.cap_setting"]
+reason = "configuration words held in the APB domain, captured by the core only after the write toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_busy", "u_apb_regs.hold_completed", "u_apb_regs.hold_dropped"]
+reason = "status words held in the core's hold register, read on the APB side only after the acknowledge has passed its synchronizer"
+
 # SRAM behavioural model, since the kit ships a stub
 [[macro]]
 name = "fakeram7_64x256"
