@@ -248,15 +248,18 @@ def main():
                          + (f" ({', '.join(misplaced[:5])} not)" if misplaced else ""))
     check(not too_high, f"no signal pin above {TOP_ROUTING_LAYER} ({len(too_high)} found)")
     high_wires = 0
-    shape = odb.dbShape()
+    starts = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+              odb.dbWireDecoder.VWIRE)
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getName() in SUPPLY_ONLY_LAYERS:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            operation = decoder.next()
+            if operation == odb.dbWireDecoder.END_DECODE:
+                break
+            if operation in starts and decoder.getLayer().getName() in SUPPLY_ONLY_LAYERS:
                 high_wires += 1
     check(high_wires == 0, f"no signal wire on {' or '.join(SUPPLY_ONLY_LAYERS)}")
 
