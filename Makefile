@@ -177,7 +177,7 @@ OWN_CHECKS := reset-check slvt-check utilization-check scan-check power-check cl
 
 slvt-check: $(RESULTS)/final.odb
 	python3 scripts/slvt_share.py $(RESULTS)/final.v
-	python3 scripts/slvt_share.py --fault
+	python3 scripts/slvt_share.py --fault $(RESULTS)/final.v
 
 utilization-check: $(RESULTS)/final.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $(RESULTS)/final.odb

@@ -57,7 +57,7 @@ X^2 (square)              Q5.10        16 + 16 bits             [-32, 32)
 P = R' X^2                Q2.13        16 + 16 bits             [-4, 4)
 M = (3I - P)/2            Q2.13        16 + 16 bits             [-4, 4)
 threshold                 Q2.13        16 bits, unsigned        [0, 8)
-exponent e                integer      5 bits, two's complement even values from -8 to 10
+exponent e                integer      5 bits, signed           even values from -8 to 10
 ========================  ===========  =======================  ===========================================
 
 Round half up means adding half of the dropped weight and then shifting right arithmetically, so
@@ -451,6 +451,11 @@ The SRAM clock pins are taken off their nets before the tree is built and are th
 the register leaf of the same gated clock whose driver is nearest to the pin. Left on their nets,
 the SRAMs would get a macro tree of their own and be clocked well ahead of the registers that
 capture their read data and drive their inputs.
+
+The latest register clock arrival of ``core_clk`` at SS must stay at or below 400 ps, 40% of the
+period, so that the top can balance the block against its own registers with a short trunk. The
+clock report (``scripts/clock_report.py``) measures it, with the spread of the port registers'
+arrivals, which must stay within 30 ps of their mean.
 
 After the tree the constraints are read again with the clocks propagated, so that the port
 budgets count from the mean clock arrival at the registers. Setup is repaired at SS with a margin

@@ -1,5 +1,5 @@
 Route 1: first clock tree and routing, stopped in detailed routing
-=================================================================
+==================================================================
 
 The committed flow ran from synthesis through the new stages: scan stitching after global
 placement (nine chains, eight of 874 ``core_clk`` flops and one of 70 ``apb_pclk`` flops), detailed

@@ -71,3 +71,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - not run
      - 7,959 with scan, before placement
      - ``freeze.rst``
+   * - route 2, density 0.50, chains by clock net
+     - GDS and full sign-off run
+     - -51.0 (extracted)
+     - -0.198
+     - +4.2 (FF), -0.06 (SS)
+     - 0
+     - 7,802 router markers after pass 1
+     - 9,174
+     - ``route-2.rst``

@@ -41,7 +41,7 @@ def main():
     # Check that a bad netlist fails
     if arguments.fault:
         text = Path(arguments.netlist).read_text() if arguments.netlist else ""
-        bad = re.sub(r"_ASAP7_75t_(R|L)(\s)", r"_ASAP7_75t_SL\2", text) or "module m; INVx1_ASAP7_75t_SL u (.A(a), .Y(y)); endmodule\n"
+        bad = re.sub(r"_ASAP7_75t_(R|L)(\s)", r"_ASAP7_75t_SL\2", text) or "module m;\n  INVx1_ASAP7_75t_SL u (.A(a), .Y(y));\nendmodule\n"
         with tempfile.NamedTemporaryFile("w", suffix=".v", delete=False) as stream:
             stream.write(bad)
         if judge(stream.name):

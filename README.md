@@ -8,27 +8,32 @@ ASAP7 block, `nice`, clocked at 1.0 GHz, with six 64x256 SRAMs. Residuals arrive
 AXI4-Stream on the west edge, whitening matrices leave on a 256-bit AXI4-Stream on the east edge,
 and an APB3 slave on the north edge holds the configuration.
 
-![Placed layout: SRAMs in blue along the north and south edges, channel keep-outs in pink, cell density in green, pins in red](runs/place-2.png)
+![Routed and filled layout of route 2: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-2.png)
 
-The design is not signed off. The table below gives each target of the specification against
-what has been measured, and the run that measured it. Timing figures are estimates in one respect:
-the SRAM has only a typical timing view, which is derated by 10%.
+The design is not signed off. Route 2 took it from RTL to a routed GDS and a complete sign-off
+run in both modes, with the misses below listed in `signoff/pending`. The table gives each target
+of the specification against what was measured, and the run that measured it. Figures that rest
+on the SRAM's timing and power views are estimates, because the SRAM has only a typical view,
+which the constraints derate by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit exact with the model | 12 of 12 bench runs pass | `make function` |
+| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-2.rst` |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `make function` |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 80% | `make function` |
-| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +48.1 ps after detailed placement, ideal clocks | `runs/place-2.rst` |
-| Core clock hold, FF, 10 ps | slack >= 0 | -6.3 ps before the clock tree and hold repair | `runs/place-2.rst` |
-| SLVT share of cells | at most 32% | 28.4% at synthesis | `runs/place-2.rst` |
-| Outline | 1.2:1 at 52% utilization | core 198.7 x 167.4 um, 53.5% after placement | `runs/place-2.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 and 16 at three jobs; 25 of 30 in the full run on a loaded machine (miss) | `runs/route-2.rst` |
+| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -51.0 ps on 11 endpoints, extracted (miss) | `runs/route-2.rst` |
+| Core clock hold, SS and FF, 10 ps | slack >= 0 | FF +4.2 ps; SS -0.06 ps on one scan input (miss) | `runs/route-2.rst` |
+| Slew and capacitance | Liberty limits | 103 pins over the slew limit at SS (miss) | `runs/route-2.rst` |
+| SLVT share of cells | at most 32% | 24.5% of 69,800 cells | `runs/route-2.rst` |
+| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 55.6% on the final database | `runs/freeze.rst` |
 | Throughput goal (locked for LANES = 4) | at most 1,812 cycles per RBG | 2,540 at LANES = 2 (open) | bench `workload` |
 | Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Routing, M1 to M7, power on M8 and M9 | | not routed | |
-| Static IR drop | at most 2% per rail | not measured | |
-| Sign-off timing, DRC, LVS | SIGNOFF PASS | not run: no routed database | |
+| Idle standard-cell power | at most 15% of full load | 3.66% (0.757 of 20.710 mW, TT) | `runs/route-2.rst` |
+| Routing, M1 to M7, power on M8 and M9 | no router marker | detailed routing stopped after two passes with 7,802 markers (miss) | `runs/route-2.rst` |
+| Static IR drop | at most 2% per rail | 0.46% VDD, 0.44% VSS | `runs/route-2.rst` |
+| DRC and LVS | no marker beyond a stock block's | DRC 9 rules, LVS 522 shorts, both from the routing markers (miss) | `runs/route-2.rst` |
+| Insertion delay, SS | at most 400 ps | 466.1 ps (miss) | `runs/route-2.rst` |
+| Port-register skew | within 30 ps of the mean | 21.4 ps at SS, 14.6 ps at FF | `runs/route-2.rst` |
 
 ## Documents
 
@@ -36,6 +41,7 @@ the SRAM has only a typical timing view, which is derated by 10%.
 |---|---|
 | `doc/plan.rst` | specification: function, Q formats, bank map, schedule, clocks, resets, scan, floorplan |
 | `doc/interface.rst` | ports, registers, reset behaviour and the order of colliding requests |
+| `doc/integration.rst` | hand-off views, clocks, scan chains and supplies for the top |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `runs/runs.rst` | the run table, with a record of each run that decided something |
 
@@ -92,3 +98,17 @@ six SRAMs take 9,336.6 um2, so 52% utilization needs 33,260 um2. At 1.2:1 and ro
 rows and sites the core is 198.72 x 167.40 um (33,266 um2) and the die 209.52 x 178.20 um
 (37,337 um2). `flow/config.mk` fixes this outline as `CORE_SIZE`, and the floorplan is built at it.
 CI runs coverage from the freeze on.
+
+## Status
+
+Closed: the specification, the reference model, the RTL with all six SRAMs at full size, the
+testbench, the constraints of both modes, scan stitching with the shift simulation, the clock
+trees, the flow to a routed and filled GDS, the hand-off views, the own checks, and the RTL
+freeze.
+
+Open, each listed in `signoff/pending` with its figure: detailed routing, which stopped after two
+passes with 7,802 markers and so leaves DRC and LVS faults, setup at SS on one heavily loaded
+select, slew on detoured nets, clock-pin slew on one leaf, the formal comparison of the final
+netlist with the RTL, the insertion delay of the core clock, and the throughput goal, which was
+set for four lanes. Mutants reached their bar at three jobs but not in the full run on a loaded
+machine.
