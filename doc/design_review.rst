@@ -91,8 +91,9 @@ Plan review
      - At 0.13 um2 a cell, the first outline would sit near 57% utilization.
      - medium
      - Outline set from the synthesized area at RTL freeze; scripts take the core size by query.
-     - first synthesis count and area in ``runs/sizing.rst``; utilization by
-       ``scripts/check_floorplan.py`` on the placed design (53.5%, ``runs/place-2.rst``)
+     - first synthesis count and area in ``runs/sizing.rst``; outline frozen from the scan
+       netlist's area (``runs/freeze.rst``); utilization by ``scripts/check_floorplan.py`` on the
+       final database (55.6%, ``runs/route-2.rst``)
      - passes
 
 Specification review
