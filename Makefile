@@ -208,7 +208,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff: $(RESULTS)/final.gds views
 	@status=0; \
-	signoff run signoff/nice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nice || status=1; \
+	signoff run signoff/nice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/nice || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -89,6 +89,8 @@ database and GDS in both modes at SS, TT and FF, then the own checks. The comman
    PASS  sdc          21 of 21 items passed
    PASS  ir           2 of 2 items passed
    N/A   antenna      the kit has no antenna rules
+   FAIL  routing      4 of 32 items passed
+   ERROR record       0 of 1 items passed
 
 What each miss was, and what followed:
 
@@ -119,7 +121,28 @@ What each miss was, and what followed:
   twelve runs passes on both netlists, so the cause is more likely the register matching than the
   logic. It is not yet found.
 
-IR drop was 0.46% on VDD and 0.44% on VSS, fed from the M9 pins.
+IR drop was 0.46% on VDD and 0.44% on VSS, fed from the M9 pins. Power on the workload was
+42.6 mW at TT, SRAMs included.
+
+The routing check, which runs the router's checker afresh, came last::
+
+   FAIL  routing      4 of 32 items passed
+   fail shorts: 832 shorts
+   opens: 0 of 71060 signal nets open
+   rules/Lef58EolKeepOut/M2: 3120    rules/Lef58SpacingEndOfLine/M2: 762
+   rules/Metal_Spacing/M3: 830       rules/Short/M2: 503
+
+Most of the markers lie on the SRAM read buses (``bank_r_data``, ``bank_s_data``,
+``bank_x_data`` and ``bank_t_data``, 256 bits each) where they cross the centre band to the
+lanes, which is the bus risk that the requirements name. The record check failed too, because
+the run was made without ``--record``. ``make signoff`` now passes it. The verdict was::
+
+   SIGNOFF FAIL nice (not signed off): 17 passed; failed: mutants, rtl, structure, crossings,
+   routing, drc, lvs, slack, clocks, electrical, record; open: goals
+
+Structure and crossings have been mended in the configuration since, and the other misses stand
+in ``signoff/pending``. The mutant shortfall is not listed there, because the same draw passes
+when the machine is not loaded. It is a weakness to watch.
 
 Own checks
 ----------

@@ -29,7 +29,7 @@ which the constraints derate by 10%.
 | Throughput goal (locked for LANES = 4) | at most 1,812 cycles per RBG | 2,540 at LANES = 2 (open) | bench `workload` |
 | Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
 | Idle standard-cell power | at most 15% of full load | 3.66% (0.757 of 20.710 mW, TT) | `runs/route-2.rst` |
-| Routing, M1 to M7, power on M8 and M9 | no router marker | detailed routing stopped after two passes with 7,802 markers (miss) | `runs/route-2.rst` |
+| Routing, M1 to M7, power on M8 and M9 | no router marker | two detailed-routing passes, then 7,427 markers and 832 shorts on a fresh check, 0 opens (miss) | `runs/route-2.rst` |
 | Static IR drop | at most 2% per rail | 0.46% VDD, 0.44% VSS | `runs/route-2.rst` |
 | DRC and LVS | no marker beyond a stock block's | DRC 9 rules, LVS 522 shorts, both from the routing markers (miss) | `runs/route-2.rst` |
 | Insertion delay, SS | at most 400 ps | 466.1 ps (miss) | `runs/route-2.rst` |
