@@ -2,7 +2,9 @@
 
 include = "signoff/nice.limits.toml"
 design = "design.json"
-patience = 4
+# Give the tools twice the time that served up to placement, because the
+# proofs that set aside power-only mutants did not always finish in it.
+patience = 8
 
 [files]
 synth = "build/flow/results/1_synth.v"
