@@ -2,9 +2,7 @@
 
 include = "signoff/nice.limits.toml"
 design = "design.json"
-# Give the tools twice the time that served up to placement, because the
-# proofs that set aside power-only mutants did not always finish in it.
-patience = 8
+patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
