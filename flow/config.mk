@@ -18,6 +18,9 @@ export SRAM_MASTER     = fakeram7_64x256
 # Read the RTL with slang, because the built-in reader rejects a size cast
 # inside a concatenation.
 export SYNTH_HDL_FRONTEND      = slang
+# Map the register arrays to flops and keep every flop, so that the RTL
+# comparison pairs each register by name.
+export SYNTH_CANONICALIZE_TCL  = $(abspath flow/synth_canonicalize.tcl)
 export CORNER                  = WC
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export ADDER_MAP_FILE          =
