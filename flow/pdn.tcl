@@ -21,8 +21,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Space the V6 cuts to 78 nm, since pdngen's default arrays break V6 spacing.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# Space the V6 cuts to 340 by 80 nm. The default arrays, and a pitch of 78 nm,
+# leave cuts 34 nm apart where the deck's V6 spacing wants 45.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # Space the V8 cuts to 114 nm, since the default arrays break the wire rules in GDS.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
