@@ -5,7 +5,6 @@ load_timing build/flow/results/3_3_detail_place.odb
 release_test_controls
 
 set block [ord::get_db_block]
-set buffer_vt [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 
 # Take the SRAM clock pins off their nets, so that the tree builder puts no
 # SRAM on a macro tree of its own, ahead of the registers that it talks to
@@ -21,10 +20,14 @@ foreach inst [$block getInsts] {
 # Estimate clock wires on M5, whose resistance is a third of the default
 set_wire_rc -clock -layer M5
 
-# Build both trees from large LVT buffers
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$buffer_vt \
-    -buf_list [list BUFx12_ASAP7_75t_$buffer_vt BUFx8_ASAP7_75t_$buffer_vt BUFx4_ASAP7_75t_$buffer_vt] \
-    -sink_clustering_enable -repair_clock_nets
+# Build both trees from large SLVT buffers, in leaves of up to 30 sinks
+# within 60 um. With LVT buffers and the default clusters, the placement
+# estimate put the latest core_clk register at 465 ps at SS, and 392 ps with
+# these.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -repair_clock_nets
 
 # Hang each SRAM clock pin on the register leaf of its own clock that is
 # driven nearest to the pin
@@ -89,11 +92,112 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 release_test_controls
 estimate_parasitics -placement
+
+# Split each register leaf whose sinks see a slow edge into two halves, each
+# driven by its own buffer at its centre. The free-running registers are few
+# and far apart, so their leaves span up to 60 um. Leaves with an SRAM clock
+# pin stay whole, since a split there delays the SRAM by 40 ps.
+set leaf_slew_limit 85.0
+set leaf_sinks [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict lappend leaf_sinks [get_name [get_nets -of_objects $pin]] $pin
+}
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+dict for {name pins} $leaf_sinks {
+    set slowest 0.0
+    set macro 0
+    foreach pin $pins {
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
+            set macro 1
+        }
+    }
+    if {$slowest <= $leaf_slew_limit || $macro} {
+        continue
+    }
+
+    # Order the sinks along the longer side of their box
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend sinks [list $x $y $pin]
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set middle [expr {([llength $sinks] + 1) / 2}]
+
+    foreach half [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]] {
+        if {[llength $half] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set half_pins {}
+        foreach sink $half {
+            lassign $sink x y pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend half_pins $pin
+        }
+        set location [list [expr {$sum_x / [llength $half] / double($dbu)}] [expr {$sum_y / [llength $half] / double($dbu)}]]
+        insert_buffer -net [get_nets -of_objects [lindex $half_pins 0]] -load_pins $half_pins \
+            -buffer_cell BUFx8_ASAP7_75t_SL -location $location \
+            -buffer_name clksplit_$split -net_name clksplit_net_$split
+        puts [format "cts: %s (%d sinks, slew %.1f ps): %d sinks on clksplit_%d" \
+            $name [llength $pins] $slowest [llength $half_pins] $split]
+        incr split
+    }
+}
+estimate_parasitics -placement
+
+# Take delay buffers off the trunk of the free-running core_clk registers while
+# they arrive later than every gated register. The tree builder pads that trunk
+# against the gated branches, and the split leaves above add to it.
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+set trunk_root [get_cells clkbuf_regs_*_core_clk]
+set free_pins {}
+foreach net [leaf_nets [output_net [sta::sta_to_db_inst $trunk_root]]] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend free_pins [get_pins [[$iterm getInst] getName]/CLK]
+        }
+    }
+}
+set gated_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    if {$pin ni $free_pins && [get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER)} {
+        lappend gated_pins $pin
+    }
+}
+set gated_latest [latest_arrival $gated_pins]
+while {[latest_arrival $free_pins] > $gated_latest} {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $trunk_root -filter {direction == input}]] -filter {direction == output}]
+    set delay_buffer [get_cells -of_objects $driver]
+    if {[llength $delay_buffer] != 1 || ![string match delaybuf_* [get_name $delay_buffer]]} {
+        break
+    }
+    puts [format "cts: free-running registers at %.1f ps, gated at %.1f ps, %s removed" \
+        [latest_arrival $free_pins] $gated_latest [get_name $delay_buffer]]
+    remove_buffers $delay_buffer
+    estimate_parasitics -placement
+}
 report_clock_skew
 
 # Repair setup, then hold at both corners with a margin for extraction
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 
 # Legalize the new cells
 detailed_placement
