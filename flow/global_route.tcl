@@ -4,8 +4,13 @@ source flow/load.tcl
 load_timing build/flow/results/4_1_cts.odb 1
 release_test_controls
 
-# Hold back a quarter of each routing layer for the detailed router
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# Hold back more of M2 and M3 than of the upper layers. Most markers of the
+# detailed router were end-of-line keep-out on M2 and M3 among the cell pins,
+# while global routing left M5 to M7 lightly used.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 
 # Route the clocks and signals
 pin_access
@@ -21,7 +26,7 @@ global_route -end_incremental -congestion_report_file build/flow/reports/5_1_con
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_timing.rpt
