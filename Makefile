@@ -107,24 +107,24 @@ route-estimate: $(RESULTS)/3_3_detail_place.odb
 # Clock tree, routing, fill and GDS
 
 ROUTE_THREADS ?= 12
-# Stop detailed routing after pass 1, its second. Each pass takes 20 to 40
-# minutes on this block, and this is the first run to take the design through
-# to sign-off, so its remaining markers are listed as misses.
-export DETAIL_ROUTE_ITERATIONS ?= 1
+# The router's own limit. It stops earlier once no marker is left.
+export DETAIL_ROUTE_ITERATIONS ?= 64
 ROUTER := /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -threads $(ROUTE_THREADS) -exit
 PLATFORM_DIR_PATH := $(FLOW_HOME)/platforms/$(PLATFORM)
 CELL_VTS := $(subst VT,,$(ASAP7_USE_VT))
 CELL_LEFS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR_PATH)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR_PATH)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_2_detail_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
 $(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/final: STAGE_INPUTS = constraints/func.sdc
 $(STAMPS)/detail_route: STAGE_INPUTS = "ROUTE_THREADS=$(ROUTE_THREADS)" "DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)"
+$(STAMPS)/eco: STAGE_INPUTS = constraints/func.sdc "ROUTE_THREADS=$(ROUTE_THREADS)"
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/clock_tree
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
@@ -135,7 +135,10 @@ $(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/global_route
 $(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/detail_route
 	$(ROUTER) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(RESULTS)/final.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/final
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/eco
+	$(ROUTER) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+$(RESULTS)/final.odb: $(RESULTS)/5_3_eco.odb $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
 
 # Stream the GDS with KLayout, from a run-time copy of the platform's layer
