@@ -115,16 +115,14 @@ CELL_VTS := $(subst VT,,$(ASAP7_USE_VT))
 CELL_LEFS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR_PATH)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR_PATH)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route eco final gds
+.PHONY: cts route final gds
 cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_2_detail_route.odb
-eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
 $(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/final: STAGE_INPUTS = constraints/func.sdc
 $(STAMPS)/detail_route: STAGE_INPUTS = "ROUTE_THREADS=$(ROUTE_THREADS)" "DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)"
-$(STAMPS)/eco: STAGE_INPUTS = constraints/func.sdc "ROUTE_THREADS=$(ROUTE_THREADS)"
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/clock_tree
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
@@ -135,10 +133,7 @@ $(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/global_route
 $(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/detail_route
 	$(ROUTER) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/eco
-	$(ROUTER) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
-
-$(RESULTS)/final.odb: $(RESULTS)/5_3_eco.odb $(STAMPS)/final
+$(RESULTS)/final.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
 
 # Stream the GDS with KLayout, from a run-time copy of the platform's layer

@@ -442,10 +442,20 @@ data at every stage.
 Clock trees
 -----------
 
-Both trees are built after detailed placement from LVT buffers (BUFx12 at the root, BUFx12, BUFx8
+Both trees are built after detailed placement from SLVT buffers (BUFx12 at the root, BUFx12, BUFx8
 and BUFx4 below), with clock wires estimated on M5, whose resistance is about a third of the
-default estimate. Each clock gate roots a subtree of its own, and the tree builder balances the
-gates against the free-running registers.
+default estimate. Leaves hold up to 30 sinks within 60 um. Each clock gate roots a subtree of its
+own, and the tree builder balances the gates against the free-running registers by a chain of
+delay buffers on the free-running trunk. The SLVT buffers add about 700 cells to the SLVT share,
+which stays well under its limit.
+
+Two corrections follow the tree builder. A register leaf whose slowest sink sees more than 85 ps
+of slew at SS in the placement estimate is split into two halves along the longer side of its
+sinks' box, each driven by a BUFx8 at its centre. This keeps the clock-pin slew at TT under the
+60 ps that sign-off allows, which the sparse free-running registers (the core reset copies among
+them) broke on a 60 um leaf. Then delay buffers come off the free-running trunk, one at a time,
+while those registers arrive later than every gated register, because the builder pads the trunk
+more than the splits need.
 
 The SRAM clock pins are taken off their nets before the tree is built and are then connected to
 the register leaf of the same gated clock whose driver is nearest to the pin. Left on their nets,
@@ -459,10 +469,10 @@ arrivals, which must stay within 30 ps of their mean.
 
 After the tree the constraints are read again with the clocks propagated, so that the port
 budgets count from the mean clock arrival at the registers. Setup is repaired at SS with a margin
-of 5 ps, then hold at SS and FF together with a margin of 15 ps, which leaves room for the change
-from estimated to extracted parasitics. Both repairs run again on global-route parasitics. The
-scan controls are left free in these repairs, so that the shift paths from QN to SI also get hold
-buffers.
+of 5 ps, then hold at SS and FF together with a margin of 8 ps. Both repairs run again on
+global-route parasitics. The scan controls are left free in these repairs, so that the shift
+paths from QN to SI also get hold buffers. On global-route parasitics, setup is repaired with a
+margin of 20 ps and slew and capacitance with 10%, for the longer wires of detailed routing.
 
 Floorplan
 ---------

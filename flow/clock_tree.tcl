@@ -156,40 +156,68 @@ dict for {name pins} $leaf_sinks {
 }
 estimate_parasitics -placement
 
-# Take delay buffers off the trunk of the free-running core_clk registers while
-# they arrive later than every gated register. The tree builder pads that trunk
-# against the gated branches, and the split leaves above add to it.
-proc latest_arrival {pins} {
-    set latest 0.0
-    foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    return $latest
-}
-set trunk_root [get_cells clkbuf_regs_*_core_clk]
-set free_pins {}
-foreach net [leaf_nets [output_net [sta::sta_to_db_inst $trunk_root]]] {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend free_pins [get_pins [[$iterm getInst] getName]/CLK]
+# Drive the core_clk root from a buffer at the port. The port sits on the
+# north edge about 200 um from the root of the tree, and the external driver
+# alone took 77 ps to the root buffer in the placement estimate.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+set port_y [expr {min(max([$port_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -net [get_nets core_clk] -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $port_x $port_y] \
+    -buffer_name clkbuf_port_core_clk -net_name core_clk_port
+estimate_parasitics -placement
+
+# Take delay buffers off the clock path of the latest core_clk register, the
+# one nearest the register first, until that path has none. The tree builder
+# balances the gated branches on its own delay model, which pads some of them
+# 30 ps past the deepest branch.
+proc clock_path_cells {pin} {
+    set cells {}
+    while {1} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter {direction == output}]
+        if {[llength $driver] != 1} {
+            return $cells
+        }
+        set cell [get_cells -of_objects $driver]
+        lappend cells $cell
+        set inputs [get_pins -of_objects $cell -filter {direction == input}]
+        set pin [lindex $inputs 0]
+        foreach input $inputs {
+            if {[get_property $input is_clock]} {
+                set pin $input
+            }
         }
     }
 }
-set gated_pins {}
+set register_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-    if {$pin ni $free_pins && [get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER)} {
-        lappend gated_pins $pin
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER)} {
+        lappend register_pins $pin
     }
 }
-set gated_latest [latest_arrival $gated_pins]
-while {[latest_arrival $free_pins] > $gated_latest} {
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $trunk_root -filter {direction == input}]] -filter {direction == output}]
-    set delay_buffer [get_cells -of_objects $driver]
-    if {[llength $delay_buffer] != 1 || ![string match delaybuf_* [get_name $delay_buffer]]} {
+while {1} {
+    set latest ""
+    set latest_arrival 0.0
+    foreach pin $register_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest_arrival} {
+            set latest $pin
+            set latest_arrival $arrival
+        }
+    }
+    set delay_buffer ""
+    foreach cell [clock_path_cells $latest] {
+        if {[string match delaybuf_* [get_name $cell]]} {
+            set delay_buffer $cell
+            break
+        }
+    }
+    if {$delay_buffer eq ""} {
+        puts [format "cts: latest core_clk register %s at %.1f ps" [get_full_name $latest] $latest_arrival]
         break
     }
-    puts [format "cts: free-running registers at %.1f ps, gated at %.1f ps, %s removed" \
-        [latest_arrival $free_pins] $gated_latest [get_name $delay_buffer]]
+    puts [format "cts: latest core_clk register %s at %.1f ps, %s removed" \
+        [get_full_name $latest] $latest_arrival [get_name $delay_buffer]]
     remove_buffers $delay_buffer
     estimate_parasitics -placement
 }

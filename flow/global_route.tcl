@@ -17,15 +17,17 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file build/flow/reports/5_1_congestion.rpt
 
-# Repair slew and capacitance, then timing, on routed parasitics
+# Repair slew and capacitance, then timing, on routed parasitics. The margins
+# cover the longer wires of detailed routing: route 2 lost 57 ps of setup and
+# gained 103 slew violations at SS between global routing and extraction.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 global_route -start_incremental
 detailed_placement
