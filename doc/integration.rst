@@ -40,8 +40,8 @@ asynchronously. They are synchronized inside the block.
 Scan
 ----
 
-The block has nine scan chains. Chains 0 to 7 (874 flops each) are clocked by ``core_clk`` and
-chain 8 (70 flops) by ``apb_pclk``. In shift mode you hold ``scan_en`` and ``scan_mode`` high and
+The block has nine scan chains. Chains 0 to 7 (887 or 888 flops each) are clocked by ``core_clk``
+and chain 8 (73 flops) by ``apb_pclk``. In shift mode you hold ``scan_en`` and ``scan_mode`` high and
 run both clocks at up to 100 MHz. Every scan flop has only an inverting output, so a chain of odd
 length returns its input inverted. The order of every chain is written to
 ``build/flow/results/scan_chains.json``. In functional mode hold ``scan_en`` and ``scan_mode`` low.

@@ -420,12 +420,12 @@ to 7 hold the ``core_clk`` flops and chain 8 the ``apb_pclk`` flops, with ``scan
 ports and ties ``scan_out`` low. The flow swaps flops for SDFH cells after synthesis and stitches
 the chains after global placement, when every flop has a location.
 
-The ``core_clk`` flops (6,992 at LANES = 2) are sorted from west to east and cut into eight strips
-of 874 flops each. Within a strip, the chain takes the flops of one clock net (one clock gate's
+The ``core_clk`` flops (7,102 at LANES = 2) are sorted from west to east and cut into eight strips
+of 887 or 888 flops each. Within a strip, the chain takes the flops of one clock net (one clock gate's
 output or the free-running clock) at a time, from west to east, so that few links cross between
 the subtrees of different gates, where the arrival difference would call for hold buffers. Through
 the flops of each clock net the chain runs north along the western half and back south along the
-eastern half, so that it starts and ends near the south edge, where the scan ports are placed. The 70 ``apb_pclk`` flops form chain 8 in the same way. A chain may pass between
+eastern half, so that it starts and ends near the south edge, where the scan ports are placed. The 73 ``apb_pclk`` flops form chain 8 in the same way. A chain may pass between
 units, and so between clock gates of one clock, because ``scan_en`` opens every gate and the tree
 balances the gated branches. The stitch stage writes the order of every chain to
 ``scan_chains.json`` beside the database, which the shift simulation reads.
@@ -446,7 +446,7 @@ Both trees are built after detailed placement from SLVT buffers (BUFx12 at the r
 and BUFx4 below), with clock wires estimated on M5, whose resistance is about a third of the
 default estimate. Leaves hold up to 30 sinks within 60 um. Each clock gate roots a subtree of its
 own, and the tree builder balances the gates against the free-running registers by a chain of
-delay buffers on the free-running trunk. The SLVT buffers add about 700 cells to the SLVT share,
+delay buffers on the free-running trunk. The SLVT buffers add about 400 cells to the SLVT share,
 which stays well under its limit.
 
 Two corrections follow the tree builder. A register leaf whose slowest sink sees more than 85 ps
