@@ -23,14 +23,16 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+
+# Allow 60 um of displacement, since repair puts some wire buffers over an SRAM
+detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_timing.rpt
 
 # Check antennas. The kit's technology LEF carries no antenna rules, so this
