@@ -121,7 +121,7 @@ route: $(RESULTS)/5_2_detail_route.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
-$(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/final: STAGE_INPUTS = constraints/func.sdc
+$(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/final $(STAMPS)/eco: STAGE_INPUTS = constraints/func.sdc
 $(STAMPS)/detail_route: STAGE_INPUTS = "ROUTE_THREADS=$(ROUTE_THREADS)" "DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)"
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/clock_tree
@@ -133,8 +133,11 @@ $(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/global_route
 $(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/detail_route
 	$(ROUTER) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(RESULTS)/final.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/final
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
+
+$(RESULTS)/final.odb: $(RESULTS)/6_1_fill.odb $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_2_eco.log
 
 # Stream the GDS with KLayout, from a run-time copy of the platform's layer
 # technology that points at the LEF views. The SRAM has no layout in the kit,

@@ -1,4 +1,4 @@
-# Fill, final database, netlist and parasitics
+# Fill and parasitics
 
 source flow/load.tcl
 load_timing build/flow/results/5_2_detail_route.odb 1
@@ -12,10 +12,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Write the database, DEF and netlist
-save_stage build/flow/results/final.odb
-write_def build/flow/results/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/flow/results/final.v
+save_stage build/flow/results/6_1_fill.odb
 
 # Extract parasitics and report timing on them
 define_process_corner -ext_model_index 0 X
