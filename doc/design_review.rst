@@ -79,7 +79,8 @@ Plan review
        south banks mirrored; hold buffers on the band side.
      - global route with no overflow, congestion map in the run record
      - passes at global route before the tree (``runs/groute-1.rst``) and after the tree and
-       hold repair (no overflow on M2 to M7, ``runs/route-1.rst``)
+       hold repair (no overflow on M2 to M7, ``runs/route-1.rst``); route 3 also routed in
+       detail with no marker (``runs/route-3.rst``)
    * - DR-9
      - With one row per lane group, lane counts other than four do not scale.
      - medium
@@ -93,7 +94,7 @@ Plan review
      - Outline set from the synthesized area at RTL freeze; scripts take the core size by query.
      - first synthesis count and area in ``runs/sizing.rst``; outline frozen from the scan
        netlist's area (``runs/freeze.rst``); utilization by ``scripts/check_floorplan.py`` on the
-       final database (55.6%, ``runs/route-2.rst``)
+       final database (54.4%, ``runs/route-3.rst``)
      - passes
 
 Specification review

@@ -80,3 +80,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 7,802 router markers after pass 1
      - 9,174
      - ``route-2.rst``
+   * - route 3, canonicalized netlist, SLVT tree, VT ECO
+     - GDS and full sign-off run, SIGNOFF OPEN
+     - +1.6 (extracted, after the ECO)
+     - 0
+     - -3.0 (FF, one endpoint)
+     - 0
+     - 0 router markers after pass 5
+     - 8,754
+     - ``route-3.rst``

@@ -8,32 +8,34 @@ ASAP7 block, `nice`, clocked at 1.0 GHz, with six 64x256 SRAMs. Residuals arrive
 AXI4-Stream on the west edge, whitening matrices leave on a 256-bit AXI4-Stream on the east edge,
 and an APB3 slave on the north edge holds the configuration.
 
-![Routed and filled layout of route 2: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-2.png)
+![Routed and filled layout of route 3: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-3.png)
 
-The design is not signed off. Route 2 took it from RTL to a routed GDS and a complete sign-off
-run in both modes, with the misses below listed in `signoff/pending`. The table gives each target
-of the specification against what was measured, and the run that measured it. Figures that rest
-on the SRAM's timing and power views are estimates, because the SRAM has only a typical view,
-which the constraints derate by 10%.
+The design is not signed off. Route 3 took it from RTL through detailed routing with no marker,
+a threshold-voltage ECO and a complete sign-off run in both modes, whose verdict was SIGNOFF OPEN:
+every miss below stands in `signoff/pending`. The table gives each target of the specification
+against what was measured, and the run that measured it. Figures that rest on the SRAM's timing
+and power views are estimates, because the SRAM has only a typical view, which the constraints
+derate by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-2.rst` |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 or 25 of 30 by run, 16 of 20; not reliable, waived in CI (miss) | `runs/route-2.rst` |
-| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -51.0 ps on 11 endpoints, extracted (miss) | `runs/route-2.rst` |
-| Core clock hold, SS and FF, 10 ps | slack >= 0 | FF +4.2 ps; SS -0.06 ps on one scan input (miss) | `runs/route-2.rst` |
-| Slew and capacitance | Liberty limits | 103 pins over the slew limit at SS (miss) | `runs/route-2.rst` |
-| SLVT share of cells | at most 32% | 24.5% of 69,800 cells | `runs/route-2.rst` |
-| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 55.6% on the final database | `runs/freeze.rst` |
+| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-3.rst` |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/route-3.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 and 26 of 30, 16 of 20, in route 3's two runs; 25 of 30 in some earlier runs, waived in CI | `runs/route-3.rst` |
+| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +1.6 ps, extracted, after the ECO | `runs/route-3.rst` |
+| Core clock hold, SS and FF, 10 ps | slack >= 0 | -3.0 ps at FF on one SRAM address input (miss); +27.1 ps at SS | `runs/route-3.rst` |
+| Slew and capacitance | Liberty limits | 29 pins over the slew limit at SS, worst 349 ps (miss); TT and FF pass | `runs/route-3.rst` |
+| Clock-pin slew | at most 60 ps at TT | 76.4 ps on 23 of 7,182 flop clock pins (miss) | `runs/route-3.rst` |
+| SLVT share of cells | at most 32% | 24.0% of 65,145 cells | `runs/route-3.rst` |
+| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 54.4% on the final database | `runs/freeze.rst` |
 | Throughput goal (locked for LANES = 4) | at most 1,812 cycles per RBG | 2,540 at LANES = 2 (open) | bench `workload` |
 | Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
-| Idle standard-cell power | at most 15% of full load | 3.66% (0.757 of 20.710 mW, TT) | `runs/route-2.rst` |
-| Routing, M1 to M7, power on M8 and M9 | no router marker | two detailed-routing passes, then 7,427 markers and 832 shorts on a fresh check, 0 opens (miss) | `runs/route-2.rst` |
-| Static IR drop | at most 2% per rail | 0.46% VDD, 0.44% VSS | `runs/route-2.rst` |
-| DRC and LVS | no marker beyond a stock block's | DRC 9 rules, LVS 522 shorts, both from the routing markers (miss) | `runs/route-2.rst` |
-| Insertion delay, SS | at most 400 ps | 466.1 ps (miss) | `runs/route-2.rst` |
-| Port-register skew | within 30 ps of the mean | 21.4 ps at SS, 14.6 ps at FF | `runs/route-2.rst` |
+| Idle standard-cell power | at most 15% of full load | 4.68% (0.867 of 18.510 mW, TT) | `runs/route-3.rst` |
+| Routing, M1 to M7, power on M8 and M9 | no router marker | 0 markers, 0 shorts, 0 opens | `runs/route-3.rst` |
+| Static IR drop | at most 2% per rail | 0.50% VDD, 0.50% VSS | `runs/route-3.rst` |
+| DRC and LVS | no marker beyond a stock block's | both pass | `runs/route-3.rst` |
+| Insertion delay, SS | at most 400 ps | 408.7 ps (miss) | `runs/route-3.rst` |
+| Port-register skew | sign-off 50 ps; project 30 ps of the mean | sign-off 32.3 ps (pass); own 30.7 ps of their mean, 44.7 ps of all registers' (miss) | `runs/route-3.rst` |
 
 ## Documents
 
@@ -82,8 +84,8 @@ stage is redone when the content of its inputs changes, and saves its database i
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, detailed placement and its timing report |
 | `make cts` | clock trees with setup and hold repair at SS and FF |
-| `make route` | global routing with a second repair, then detailed routing |
-| `make gds` | fill, the final database, netlist and parasitics, the GDS and its picture |
+| `make route` | global routing with a second repair, then detailed routing to no marker |
+| `make gds` | fill and parasitics, the threshold-voltage ECO, the final database and netlist, the GDS and its picture |
 | `make views` | abstract LEF, timing models at SS and FF, netlist, SDC and SPEF in `build/flow/views` |
 | `make signoff` | all of the above, `signoff run signoff/nice.toml` on the final layout, and the own checks |
 | `make own-checks` | the project's own checks, each with a run that must fail on a bad input |
@@ -106,18 +108,22 @@ failing test. The synthesized netlist with scan flops has 7,958.6 um2 of standar
 six SRAMs take 9,336.6 um2, so 52% utilization needs 33,260 um2. At 1.2:1 and rounded to whole
 rows and sites the core is 198.72 x 167.40 um (33,266 um2) and the die 209.52 x 178.20 um
 (37,337 um2). `flow/config.mk` fixes this outline as `CORE_SIZE`, and the floorplan is built at it.
-CI runs coverage from the freeze on.
+CI runs coverage from the freeze on. After the freeze, the failing RTL comparison of route 2
+led to a canonicalize step in synthesis, which maps register arrays to flops and keeps every
+flop. The RTL is unchanged, and the netlist went from 60,097 to 59,050 cells and from 7,069 to
+7,182 flops, within the frozen outline (`runs/route-3.rst`).
 
 ## Status
 
 Closed: the specification, the reference model, the RTL with all six SRAMs at full size, the
 testbench, the constraints of both modes, scan stitching with the shift simulation, the clock
-trees, the flow to a routed and filled GDS, the hand-off views, the own checks, and the RTL
-freeze.
+trees, the flow to a routed, filled and clean GDS with a threshold-voltage ECO, the hand-off
+views, the own checks, the RTL freeze, and the formal comparison of the final netlist with the
+RTL.
 
-Open, each listed in `signoff/pending` with its figure: detailed routing, which stopped after two
-passes with 7,802 markers and so leaves DRC and LVS faults, setup at SS on one heavily loaded
-select, slew on detoured nets, clock-pin slew on one leaf, the formal comparison of the final
-netlist with the RTL, the insertion delay of the core clock, and the throughput goal, which was
-set for four lanes. The mutant count of the first draw is 26 of 30 in some runs and 25 in
-others, so CI prints it without failing on it.
+Open, each listed in `signoff/pending` with its figure: hold at FF on one SRAM address input and
+slew at SS on 29 pins, both of which need an ECO that routes again; clock-pin slew at TT on 23
+leaves, which needs smaller leaves in a new tree; the insertion delay of the core clock (8.7 ps
+over the project's 400 ps) and the spread of the port registers in the own clock report; and the
+throughput goal, which was set for four lanes. The mutant count of the first draw was 26 and 27 of
+30 in route 3 and 25 in some earlier runs, so CI prints it without failing on it.
