@@ -445,17 +445,18 @@ Clock trees
 Both trees are built after detailed placement from SLVT buffers (BUFx12 at the root, BUFx12, BUFx8
 and BUFx4 below), with clock wires estimated on M5, whose resistance is about a third of the
 default estimate. Leaves hold up to 30 sinks within 60 um. Each clock gate roots a subtree of its
-own, and the tree builder balances the gates against the free-running registers by a chain of
-delay buffers on the free-running trunk. The SLVT buffers add about 400 cells to the SLVT share,
+own, and the tree builder balances the gated and free-running branches with chains of delay
+buffers. The SLVT buffers add about 400 cells to the SLVT share,
 which stays well under its limit.
 
-Two corrections follow the tree builder. A register leaf whose slowest sink sees more than 85 ps
-of slew at SS in the placement estimate is split into two halves along the longer side of its
-sinks' box, each driven by a BUFx8 at its centre. This keeps the clock-pin slew at TT under the
-60 ps that sign-off allows, which the sparse free-running registers (the core reset copies among
-them) broke on a 60 um leaf. Then delay buffers come off the free-running trunk, one at a time,
-while those registers arrive later than every gated register, because the builder pads the trunk
-more than the splits need.
+Three corrections follow the tree builder. A register leaf whose slowest sink sees more than
+85 ps of slew at SS in the placement estimate is split into two halves along the longer side of
+its sinks' box, each driven by a BUFx8 at its centre, because the sparse free-running registers
+(the core reset copies among them) spread over 60 um leaves. A BUFx16f is placed at the
+``core_clk`` port, which lies about 200 um from the root of the tree. Then the delay buffer nearest
+the latest register on its clock path is taken off, one at a time, until that path has none,
+because the builder balances the gated branches on its own delay model and pads some of them
+past the deepest one.
 
 The SRAM clock pins are taken off their nets before the tree is built and are then connected to
 the register leaf of the same gated clock whose driver is nearest to the pin. Left on their nets,
