@@ -155,14 +155,14 @@ Core reset during an RBG                             The RBG is dropped without 
 Input arriving while the output is stalled           Accepted until both RE buffers hold a complete RBG, then
                                                      ``s_axis_tready`` stays low until the stall ends and the
                                                      older buffer has been formed.
-Transfer in the first core cycle after a core reset  ``s_axis_tready`` is high from the second core edge after
+Transfer in the first core cycle after a core reset  ``s_axis_tready`` is high from the third core edge after
 ends                                                 ``core_rst_n`` rises; that beat is accepted as the first
                                                      beat of an RBG. No RBG starts processing in the 32 cycles
                                                      after the reset.
 APB access in the first APB cycle after an APB       Completes normally when its setup phase starts after the
 reset ends                                           second APB edge after ``apb_presetn`` rises; a setup phase
                                                      in the last reset cycle gets one wait state.
-Beat while the core enters reset                     Beats accepted in the two core cycles before the
+Beat while the core enters reset                     Beats accepted in the three core cycles before the
                                                      synchronized reset takes effect are dropped with their RBG.
 ===================================================  ==========================================================
 

@@ -334,12 +334,15 @@ Clocks, resets and crossings
 which run on ``apb_pclk`` (100 MHz). The two clocks are asynchronous.
 
 Each reset input is active low and may be asserted asynchronously. It passes a two-flop
-``reset_synchronizer`` in its own domain, so the domain enters reset two edges of its clock after
-the pin falls and leaves it two edges after the pin rises. A reset must be held for at least three
-cycles of its domain's clock. All other flops reset synchronously, because no ASAP7 scan flop has
-an asynchronous reset. The second stage of the core synchronizer is copied once for each unit and
-once for each of the masks of ``s_axis_tready`` and ``m_axis_tvalid``, so that every reset tree
-starts near its loads. All copies sample the same first stage and change on the same edge.
+``reset_synchronizer`` in its own domain. The APB domain takes its reset from the second stage, so
+it enters reset two ``apb_pclk`` edges after ``apb_presetn`` falls and leaves it two edges after the
+pin rises. The core synchronizer's second stage feeds one pipeline flop for each unit and one for
+each of the masks of ``s_axis_tready`` and ``m_axis_tvalid``, so that every reset tree starts near
+its loads. The copies sample the settled second stage, never the first stage, so they all change
+on the same edge, and the core domain enters reset three ``core_clk`` edges after ``core_rst_n``
+falls and leaves it three edges after the pin rises. A reset must be held for at least three cycles
+of its domain's clock. All other flops reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset.
 
 ===============================  ======================================================================
 Crossing                         Scheme
@@ -373,8 +376,8 @@ Resets of one domain
 
 A reset of one domain leaves the other domain running.
 
-Core reset alone: ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second core edge after
-``core_rst_n`` falls until the second edge after it rises. An RBG being received or processed is
+Core reset alone: ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third core edge after
+``core_rst_n`` falls until the third edge after it rises. An RBG being received or processed is
 dropped and an output transfer in progress is abandoned. The smoother state and warm start of
 both carriers become invalid, so each carrier's next RBG is a first RBG. The status counters clear.
 APB writes complete normally, and the core copies the configuration after its reset ends. APB

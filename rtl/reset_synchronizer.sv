@@ -10,26 +10,32 @@ module reset_synchronizer #(
 );
 
   logic              sync_first;
-  logic [COPIES-1:0] sync_last;
+  logic              sync_last;
+  logic [COPIES-1:0] copy;
 
   // Sample the reset pin
-  // Both stages lack an asynchronous reset because no ASAP7 scan flop has one, so the
-  // domain enters and leaves reset on the second edge after the pin changes.
+  // No stage has an asynchronous reset because no ASAP7 scan flop has one, so the
+  // reset takes effect on a clock edge like its release.
   always_ff @(posedge clk) begin
     sync_first <= ~reset_n;
+    sync_last <= sync_first;
   end
 
-  // Copy the second stage
-  // Each copy starts its own reset tree near the logic it serves. All copies sample the
-  // first stage, so they change on the same edge, and they are marked keep because
-  // synthesis would otherwise merge them.
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    (* keep *) always_ff @(posedge clk) begin
-      sync_last[c] <= sync_first;
+  // Fan out the synchronized reset
+  // With several copies, each copy is a flop that samples the settled second stage and
+  // starts its own reset tree near the logic it serves, so every copy changes on the
+  // same edge. The copies are marked keep because synthesis would otherwise merge them.
+  if (COPIES == 1) begin : g_single
+    assign copy = sync_last;
+  end else begin : g_copies
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      (* keep *) always_ff @(posedge clk) begin
+        copy[c] <= sync_last;
+      end
     end
   end
 
   // Hold reset inactive in test mode
-  assign rst = sync_last & {COPIES{~scan_mode}};
+  assign rst = copy & {COPIES{~scan_mode}};
 
 endmodule

@@ -65,10 +65,9 @@ from = ["u_apb_reset.sync_last"]
 reason = "synchronized APB reset into a synchronizer of the core domain, which then loads the shadow registers with their reset values"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.sync_first"]
-reason = "core reset pin into the first stage of its synchronizer; the second stage is copied once for each unit, and every copy samples the one first stage on the same edge, so each has a full cycle to resolve"
+reason = "core reset pin into its two-flop reset_synchronizer, whose settled second stage feeds one pipeline copy for each unit and handshake mask"
 
 [[crossing]]
 scheme = "qualified"

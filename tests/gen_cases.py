@@ -302,6 +302,20 @@ def reset_traffic():
     case.registers(*RESET_REGISTERS)
     case.status()
     check(all(result["config"]["cap"] == 3 for result in case.results[-7:]), "APB reset not seen")
+
+    # Reset the core for the shortest time while products are in flight
+    # The offsets step through the iterations, which start about 950 cycles after the last beat.
+    case.note("shortest core resets during the iterations")
+    for trial in range(11):
+        case.rbg(0, 20 + trial, scenes[0])
+        case.wait_input(0)
+        case.wait_cycles(1000 + 211 * trial)
+        case.core_reset(3)
+        case.core_join()
+        result = case.rbg(1, 40 + trial, scenes[1])
+        check(result["cold"], "RBG after a short core reset is not cold")
+        case.drain()
+    case.status()
     return case
 
 
