@@ -106,7 +106,7 @@ route-estimate: $(RESULTS)/3_3_detail_place.odb
 # ------------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS
 
-ROUTE_THREADS ?= 14
+ROUTE_THREADS ?= 10
 # The router's own limit. It stops earlier once no marker is left.
 export DETAIL_ROUTE_ITERATIONS ?= 64
 ROUTER := /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -threads $(ROUTE_THREADS) -exit
@@ -117,12 +117,13 @@ CELL_GDS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR_PATH)/gds/asap7sc7p5t_28_$(v
 
 .PHONY: cts route final gds
 cts: $(RESULTS)/4_1_cts.odb
-route: $(RESULTS)/5_2_detail_route.odb
+route: $(RESULTS)/5_3_eco_route.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
-$(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/final $(STAMPS)/eco: STAGE_INPUTS = constraints/func.sdc
+$(STAMPS)/clock_tree $(STAMPS)/global_route $(STAMPS)/route_repair $(STAMPS)/final $(STAMPS)/eco: STAGE_INPUTS = constraints/func.sdc
 $(STAMPS)/detail_route: STAGE_INPUTS = "ROUTE_THREADS=$(ROUTE_THREADS)" "DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)"
+$(STAMPS)/eco_route: STAGE_INPUTS = constraints/func.sdc "ROUTE_THREADS=$(ROUTE_THREADS)" "DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)"
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/clock_tree
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
@@ -130,10 +131,16 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/clock_tree
 $(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/global_route
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
 
-$(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/detail_route
+$(RESULTS)/5_1_route_repair.odb: $(RESULTS)/5_1_global_route.odb $(STAMPS)/route_repair
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_1_route_repair.log
+
+$(RESULTS)/5_2_detail_route.odb: $(RESULTS)/5_1_route_repair.odb $(STAMPS)/detail_route
 	$(ROUTER) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/final
+$(RESULTS)/5_3_eco_route.odb: $(RESULTS)/5_2_detail_route.odb $(STAMPS)/eco_route
+	$(ROUTER) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_3_eco_route.log
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_3_eco_route.odb $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_1_final.log
 
 $(RESULTS)/final.odb: $(RESULTS)/6_1_fill.odb $(STAMPS)/eco
@@ -156,24 +163,50 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 		-r scripts/gds_picture.py
 
 # ------------------------------------------------------------------------------
-# Hand-off views: abstract, timing models at SS and FF, netlist, constraints, parasitics
+# Hand-off views: abstract, timing models at SS and FF, netlist, constraints of
+# both modes, parasitics
 
-.PHONY: views
-views: $(BUILD)/views/nice_ff.lib
+VIEWS := $(BUILD)/views
+VIEW_PATHS := VIEW_DATABASE=$(RESULTS)/final.odb VIEW_DIR=$(VIEWS)
+VIEW_FILES := $(VIEWS)/nice.lef $(VIEWS)/nice_ss.lib $(VIEWS)/nice_ff.lib $(VIEWS)/nice.v \
+	$(VIEWS)/nice_func.sdc $(VIEWS)/nice_shift.sdc $(VIEWS)/nice_nominal.spef
+
+.PHONY: views view-check
+views: $(VIEW_FILES)
 
 # Write each timing model in a session of its own, because with both corners
 # loaded the fast model takes the slow clock-to-output.
-$(BUILD)/views/nice_ff.lib: $(RESULTS)/final.odb flow/views.tcl
-	mkdir -p $(BUILD)/views
-	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_1_views_ss.log
-	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_2_views_ff.log
+$(VIEWS)/nice_%.lib: $(RESULTS)/final.odb flow/views.tcl flow/load.tcl constraints/func.sdc | $(LOGS)
+	VIEW_CORNER=$* $(VIEW_PATHS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
+
+$(VIEWS)/nice_shift.sdc: $(RESULTS)/final.odb flow/views.tcl flow/load.tcl constraints/shift.sdc | $(LOGS)
+	VIEW_MODE=shift $(VIEW_PATHS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_shift.log
+
+# The functional session also writes the abstract, the netlist and the SPEF.
+# ASAP7 has one set of RC rules, so one SPEF serves every corner.
+$(VIEWS)/nice_func.sdc $(VIEWS)/nice.lef $(VIEWS)/nice.v $(VIEWS)/nice_nominal.spef &: \
+		$(RESULTS)/final.odb flow/views.tcl flow/load.tcl constraints/func.sdc | $(LOGS)
+	VIEW_MODE=func $(VIEW_PATHS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_func.log
+
+# Copy the abstract and the timing models to views/, which sign-off holds to the
+# ones just built
+.PHONY: commit-views
+commit-views: $(VIEWS)/nice.lef $(VIEWS)/nice_ss.lib $(VIEWS)/nice_ff.lib
+	mkdir -p views
+	cp $^ views/
+
+# Compare the timing models with the block's own extracted timing, then plant
+# an FF model written with both corners loaded, which must fail
+view-check: $(VIEWS)/nice_ss.lib $(VIEWS)/nice_ff.lib
+	openroad -no_init -exit -python scripts/view_check.py --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef --views $(VIEWS)
+	openroad -no_init -exit -python scripts/view_check.py --fault --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef --views $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Sign-off: the signoff command on the final layout, then the project's own checks
 
 .PHONY: signoff own-checks
 
-OWN_CHECKS := reset-check slvt-check utilization-check scan-check power-check clock-check
+OWN_CHECKS := reset-check slvt-check utilization-check scan-check power-check clock-check view-check
 .PHONY: $(OWN_CHECKS)
 
 slvt-check: $(RESULTS)/final.odb
@@ -246,13 +279,12 @@ model-test:
 function:
 	signoff run signoff/nice.toml --only lock,design,bench,coverage -j 3 --out $(SIGNOFF_OUT)/function
 
-# Run the mutant check and print its count without failing on it. On this
-# design the count of the first draw is 25 or 26 of 30 (26 needed) according
-# to whether signoff's proofs of the power-only survivors finish inside their
-# fixed CPU limit, and no port shows those survivors, so no test can catch them.
+# Run the mutant check and fail when either count is below its bar. The count
+# of all mutants is 26 or 27 of 30 (26 needed). Signoff sets aside the survivor
+# that only holds bank S's clock gate open when its proof ends inside a fixed
+# 17 s CPU limit, which patience does not raise and a loaded machine can exceed.
 mutants:
-	signoff run signoff/nice.toml --only mutants -j 3 --out $(SIGNOFF_OUT)/mutants \
-		|| echo "mutants: below the bar in this run; the count is not yet reliable (README, Tests)"
+	signoff run signoff/nice.toml --only mutants -j 3 --out $(SIGNOFF_OUT)/mutants
 
 reset-check:
 	python3 scripts/reset_xcheck.py

@@ -135,3 +135,55 @@ Specification review
        until it has seen it low, so the register cannot change under a completing read.
      - bench ``status_reset`` (reset swept across the handshake)
      - passes
+
+Layout review
+-------------
+
+The routed database of route 3 and its sign-off run were read against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - LR-1
+     - ``core_rst_n`` rises near a ``core_clk`` edge and ``sync_first`` resolves late. The eleven
+       second-stage copies, spread across the die, capture different values, so the
+       ``RESET_TREADY`` copy releases one cycle before the ``RESET_STREAM_IN`` copy and
+       ``s_axis_tready`` rises while ``stream_in`` is still in reset. The crossing was listed as
+       ``other`` and so was not verified.
+     - high
+     - A complete two-flop synchronizer in one place, whose second stage feeds one pipeline flop for
+       each unit and handshake mask, so every copy changes on the same edge. The core domain now
+       enters and leaves reset three edges after the pin. The crossing is listed under the
+       ``reset`` scheme, whose structure sign-off verifies.
+     - sign-off ``crossings``; bench ``reset_traffic``, ``reset_idle`` and the other reset runs
+     - see ``runs/route-4.rst``
+   * - LR-2
+     - Setup at SS met only after threshold-voltage swaps on the routed database (-32.2 ps
+       before them). The worst path drove a 134 um wire from an AO22x1 into a bank R address
+       register that the placer had put 135 um from its logic.
+     - medium
+     - SRAM input registers are moved next to their logic after global placement; wire
+       capacitance estimates are raised by 12% to match extraction; slew repair at global route
+       keeps a 20% margin.
+     - routed setup slack before the ECO, in the run record
+     - see ``runs/route-4.rst``
+   * - LR-3
+     - The mutant check was not binding in CI, because its count moved between 25 and 27 of 30
+       with whether time-limited proofs finished.
+     - medium
+     - CI fails on the mutant check again; the survivors are analysed in the README.
+     - CI (``make ci``)
+     - see ``runs/route-4.rst``
+   * - LR-4
+     - The README's figures did not name the commit they came from.
+     - low
+     - The target table names the commit of the run that made its figures.
+     - README
+     - passes

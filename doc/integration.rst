@@ -1,54 +1,391 @@
 Blackthorn-NICE integration notes
 =================================
 
-``nice`` is delivered as a hard block with six ``fakeram7_64x256`` SRAMs inside it. You place it
-as one macro and connect its streams, its APB slave, its two clocks and resets and its scan ports.
-The views come from the final database of the flow.
+``nice`` is a hard block of 209.52 x 178.20 um that the baseband top places eight times. Each
+copy holds six ``fakeram7_64x256`` SRAMs, a core domain on ``core_clk`` (1.0 GHz) and an APB
+domain on ``apb_pclk`` (100 MHz, asynchronous to the core), nine scan chains and its own power
+mesh up to M9. You place it as one macro, connect its two streams, its APB slave, its clocks,
+resets and scan ports and its two supplies, and time it at the top with its timing models.
+
+The figures in the tables below come from route 3, the last complete routed run, and each table
+names the run that gave them. Route 3 is not signed off. Where one of its open items touches the
+top, it is given below.
 
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/flow/views`` and ``make gds`` writes the GDS to
-``build/flow/results/final.gds``.
+``make views`` writes the hand-off views from the final database into ``build/flow/views``, and
+``make gds`` writes the layout. The abstract and both timing models are also kept in the
+repository under ``views/``, and sign-off checks that they equal the ones just built.
 
-==================  ==================================================================
-File                Contents
-==================  ==================================================================
-``nice.lef``        abstract of the block, pins on M4 (west and east) and M5 (north and south)
-``nice_ss.lib``     timing model at SS (0.63 V, 100 C)
-``nice_ff.lib``     timing model at FF
-``nice.v``          netlist of the block, without taps and fill
-``nice.sdc``        constraints of functional mode as the block was built
-``nice.spef``       parasitics of the final database
-``final.gds``       layout, streamed with the platform's layer map
-==================  ==================================================================
+=======================  ===================================================================
+File                     Contents
+=======================  ===================================================================
+``nice.lef``             abstract: pins, supply straps and obstructions
+``nice_ss.lib``          timing model at SS (0.63 V, 100 C)
+``nice_ff.lib``          timing model at FF
+``nice.v``               gate netlist, without taps and fill
+``nice_func.sdc``        functional-mode constraints, as the block was built
+``nice_shift.sdc``       scan-shift constraints, as the block was built
+``nice_nominal.spef``    parasitics of the final database, for every corner
+``final.gds``            layout, in ``build/flow/results``
+=======================  ===================================================================
 
-Each timing model is written in a session with only its own corner loaded, from a copy of the
-constraints without port driving cells, so that the clock-to-output of the FF model is the fast
-one and no arc includes the driver of the clock port. Note that the SRAM has only a typical timing
-view, which the constraints derate by 10%, so figures that rest on it are estimates.
+ASAP7 has one set of RC rules, which sign-off uses at SS, TT and FF alike, so one SPEF serves
+every corner. The two SDC files are written by the timer from the constraint sources
+(``constraints/func.sdc`` and ``constraints/shift.sdc``) on the final database, with the
+reference pins of the port budgets resolved. They carry no comments, so read the reason for each
+exception in the sources.
 
-Clocks and resets
------------------
+The abstract obstructs every layer from M1 to M9 over the whole outline, so no top-level signal
+can cross the block. The routed database, with its SPEF, netlist, DEF and scan chain order, lies
+in ``build/flow/results`` (``final.odb``, ``final.spef``, ``final.v``, ``final.def`` and
+``scan_chains.json``).
 
-``core_clk`` and ``apb_pclk`` enter on the north edge and each drives its own tree inside the
-block. The port budgets count from the mean clock arrival at the block's registers, so the top
-balances its tree to that arrival. The clock report (``scripts/clock_report.py``) prints the
-insertion delay of each clock at SS and FF. Both resets are active low and may be asserted
-asynchronously. They are synchronized inside the block.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that has only its own corner loaded, from the functional
+constraints without port driving cells and port loads. A model holds the block's nominal timing
+at its corner on the extracted parasitics. It has no OCV derate and no clock uncertainty, so you
+apply your own at the top, as for any other cell. Each clock pin carries its insertion delay as
+a minimum and a maximum clock tree path. Setup and hold arcs are single values, taken at an ideal
+edge at the port. Clock-to-output is a table over the load on your net.
+
+No port path passes through an SRAM, so the models do not rest on the SRAM's typical-only view.
+
+Two limits of the models matter at the top:
+
+* A clock-to-output table varies only the output driver's delay with load. It leaves out what
+  your load adds on the wire from the driver to the port, so the model is early against the
+  block's own timing, by the figure in the table below at the budget loads.
+* A model holds one clock-to-output, the latest. A hold check at the top against it takes the
+  output as changing later than it can. Use the earliest clock-to-output in the table under
+  Hold margins instead.
+
+``make view-check`` compares both models with the block's own extracted timing, one corner for
+each session. Setup, hold and insertion delay must agree within 0.5 ps and clock-to-output within
+5 ps.
+
+.. list-table:: Models against the block (route 3, largest difference over all ports, ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - setup and hold arcs
+     - 0.003
+     - 0.003
+   * - clock insertion delay
+     - 0.00
+     - 0.00
+   * - clock-to-output, model early by
+     - 3.84
+     - 2.31
+
+Pins
+----
+
+Signal pins are 0.024 by 0.084 um and are placed four tracks (0.192 um) apart, grouped by
+interface in the order below. Coordinates are pin centres from the lower-left corner of the block.
+
+.. list-table:: Pin map (route 3)
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Span along the edge (um)
+     - Order
+   * - residual stream
+     - west
+     - M4
+     - y = 63.71 to 114.78
+     - from south: ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser[0]`` to
+       ``[7]``, ``s_axis_tdata[0]`` to ``[255]``
+   * - whitening stream
+     - east
+     - M4
+     - y = 62.36 to 115.74
+     - from south: ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[0]`` to
+       ``[19]``, ``m_axis_tdata[0]`` to ``[255]``
+   * - clocks, resets and APB
+     - north
+     - M5
+     - x = 171.61 to 187.74
+     - from west: ``core_clk``, ``core_rst_n``, ``apb_pclk``, ``apb_presetn``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr[0]`` to
+       ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``
+   * - scan
+     - south
+     - M5
+     - x = 165.28 to 168.92
+     - from west: ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
+   * - supplies
+     - whole area
+     - M9
+     - see Supplies
+     -
+
+Clocks
+------
+
+``core_clk`` and ``apb_pclk`` enter on the north edge, and each drives its own tree inside the
+block. The insertion delay runs from the clock port to the register clock pins, and your timer
+reads it from the clock tree paths of the models. Balance your tree so that the block's
+registers see each clock edge when the registers at the other end of its interfaces do. The port
+budgets count from the mean clock arrival at the block's registers, which includes the driving
+cell that the constraints put on the clock port (BUFx4 on ``core_clk``, BUFx2 on ``apb_pclk``)
+and the 5% OCV of sign-off.
+
+.. list-table:: Clock arrival at the block's registers (route 3, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS, nominal, min to max
+     - Insertion at FF, nominal, min to max
+     - Mean arrival at SS, TT, FF
+   * - ``core_clk``
+     - 274.4 to 378.9
+     - 183.4 to 261.6
+     - 343.4, 269.9, 229.4
+   * - ``apb_pclk``
+     - 95.7 to 113.7
+     - 63.8 to 71.7
+     - 130.8, 97.3, 78.9
+
+The insertion delays are the rising-edge values of the models' clock tree paths, which
+``make view-check`` finds equal to the block's own register clock pins. The mean arrivals are
+those of route 3's sign-off run. The specification holds the latest ``core_clk`` register arrival
+at SS to 400 ps, so that you can balance the block with a short trunk. Route 3 misses it at
+408.7 ps, with the port driver and OCV.
+
+The block was closed to these port budgets, with 30 ps of setup and 10 ps of hold uncertainty on
+both clocks:
+
+=======================  ==========  ===================  ===================  =================
+Interface                Clock       Input delay          Output delay         Driver, load
+=======================  ==========  ===================  ===================  =================
+residual stream          core_clk    400 ps max, 0 min    400 ps max, 0 min    BUFx2, 3 fF
+whitening stream         core_clk    500 ps max, 0 min    500 ps max, 0 min    BUFx2, 10 fF
+APB                      apb_pclk    4.5 ns max, 0 min    4.5 ns max, 0 min    BUFx2, 5 fF
+scan chains 0 to 7       core_clk    500 ps max, 0 min    500 ps max, 0 min    BUFx4, 5 fF
+scan chain 8             apb_pclk    5 ns max, 0 min      5 ns max, 0 min      BUFx4, 5 fF
+=======================  ==========  ===================  ===================  =================
+
+In shift mode every scan port has 5 ns each way, at 100 MHz on both clocks.
+
+Hold margins
+~~~~~~~~~~~~
+
+The table gives the worst hold slack at each port budget of 0 ps minimum delay, which counts
+from the mean clock arrival at the block's registers. It includes OCV and the 10 ps of hold
+uncertainty, and leaves out the port driver, which only delays your data. For an input, it is how
+much earlier than that mean your data may change. For an output, it is how much later than that
+mean the output changes at the earliest, which your capture register's hold time and clock skew
+may use. The earliest clock-to-output is nominal and counts from the clock edge at the port.
+
+.. list-table:: Hold at the ports (route 3, ``make view-check``, ps)
+   :header-rows: 1
+
+   * - Ports
+     - Hold slack at SS
+     - Hold slack at FF
+     - Earliest clock-to-output at SS
+     - Earliest clock-to-output at FF
+   * - residual stream inputs
+     - 88.8
+     - 27.7
+     -
+     -
+   * - ``s_axis_tready``
+     - 126.1
+     - 56.3
+     - 472.3
+     - 291.7
+   * - ``m_axis_tready``
+     - 57.2
+     - 18.4
+     -
+     -
+   * - whitening stream outputs
+     - 84.5
+     - 36.8
+     - 428.5
+     - 271.2
+   * - APB inputs
+     - 31.1
+     - 9.3
+     -
+     -
+   * - APB outputs
+     - 96.9
+     - 46.2
+     - 220.0
+     - 127.5
+   * - ``scan_in[7:0]``
+     - 33.7
+     - 8.3
+     -
+     -
+   * - ``scan_out[7:0]``
+     - 110.1
+     - 52.9
+     - 455.5
+     - 288.1
+   * - ``scan_in[8]``
+     - 85.8
+     - 57.9
+     -
+     -
+   * - ``scan_out[8]``
+     - 205.9
+     - 109.6
+     - 334.7
+     - 194.2
+
+The output figures at FF and SS equal the output hold slack of route 3's sign-off run (36.8 ps
+and 84.5 ps on ``m_axis_tdata``).
+
+Resets
+------
+
+Both resets are active low. Each may be asserted and released at any time, with its clock
+running, and passes a two-flop synchronizer inside its own domain. In the core domain, the
+synchronizer's second stage feeds one pipeline flop for each unit, which adds one edge.
+
+==========  ===============  ============  ==========================  ==========================
+Domain      Pin              Clock         Enters reset, after fall    Leaves reset, after rise
+==========  ===============  ============  ==========================  ==========================
+core        ``core_rst_n``   ``core_clk``  third edge                  third edge
+APB         ``apb_presetn``  ``apb_pclk``  second edge                 second edge
+==========  ===============  ============  ==========================  ==========================
+
+Hold each reset low for at least three cycles of its own clock. The two resets are independent.
+A reset of one domain leaves the other running, and you may release them in either order.
+
+* While the core domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low. An RBG in
+  flight is dropped. After the release, the first beat is accepted from the third ``core_clk``
+  edge, no RBG starts processing for 32 cycles, and an APB status read ends with
+  ``apb_pslverr`` until the APB side stops seeing the stretched reset indication.
+* While the APB domain is in reset, ``apb_pready`` is low and the configuration returns to its
+  reset values. An access whose setup phase starts after the second ``apb_pclk`` edge after the
+  release completes normally.
+
+At power-up, assert both resets, run both clocks for at least three cycles of each and release
+both. An RBG takes the configuration that the core holds when it starts, so write the registers
+before you send the first one.
+
+Both reset pins are timed as asynchronous inputs, bounded to one ``core_clk`` period (1 ns) of
+wire without clock latency and with no hold check. Bound your reset nets the same way. The
+models carry only a setup arc on each reset, that of the first synchronizer stage. In shift mode
+``scan_mode`` holds every synchronizer output inactive, so no flop is reset while shifting.
 
 Scan
 ----
 
-The block has nine scan chains. Chains 0 to 7 (887 or 888 flops each) are clocked by ``core_clk``
-and chain 8 (73 flops) by ``apb_pclk``. In shift mode you hold ``scan_en`` and ``scan_mode`` high and
-run both clocks at up to 100 MHz. Every scan flop has only an inverting output, so a chain of odd
-length returns its input inverted. The order of every chain is written to
-``build/flow/results/scan_chains.json``. In functional mode hold ``scan_en`` and ``scan_mode`` low.
+The block has nine scan chains. Each starts at ``scan_in[k]`` and ends at ``scan_out[k]`` on the
+south edge.
+
+.. list-table:: Scan chains (route 3)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0 and 4
+     - ``core_clk``
+     - 887 each
+     - inverted
+   * - 1, 2, 3, 5, 6 and 7
+     - ``core_clk``
+     - 888 each
+     - as shifted in
+   * - 8
+     - ``apb_pclk``
+     - 73
+     - inverted
+
+Every scan flop (SDFH) has only an inverting output, so a chain of odd length returns its input
+inverted. The stitch stage writes the order of every chain to ``scan_chains.json`` beside the
+database.
+
+In shift mode, hold ``scan_en`` and ``scan_mode`` high and run both clocks at up to 100 MHz.
+``scan_en`` opens every clock gate. No chain crosses between the clocks inside the block, so keep
+chain 8 on the ``apb_pclk`` side of your scan network, or join it to a ``core_clk`` chain only
+through a lock-up latch. You may join the chains of the eight copies end to end or bring them to
+separate top-level pins. In functional mode, hold ``scan_en`` and ``scan_mode`` low.
+
+Supplies
+--------
+
+The block has its own grid: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.88 um, and
+horizontal M8 and vertical M9 straps, 1.6 um wide at a 20 um pitch. Its supply pins are the twenty
+M9 straps, which run from y = 5.39 um to 172.81 um. Connect your grid to every one of them. The
+block has no supply pin on any other layer.
+
+=======  ==================================================  ===========
+Net      Strap centres (x, um)                                Straps
+=======  ==================================================  ===========
+VSS      7.4, 27.4, 47.4, and so on every 20 um to 187.4      10
+VDD      9.4, 29.4, 49.4, and so on every 20 um to 189.4      10
+=======  ==================================================  ===========
+
+The static IR drop limit of 2% applies to each rail over all levels, and the drops of the levels
+add. The block uses part of it and leaves the rest to the top.
+
+.. list-table:: Static IR drop (route 3 sign-off run, ideal supplies at the M9 straps, 3 mW for each SRAM)
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Left for the top
+   * - VDD
+     - 0.50% (3.51 mV)
+     - 1.50%
+   * - VSS
+     - 0.50% (3.48 mV)
+     - 1.50%
 
 Power
 -----
 
-The block takes VDD and VSS on M9 straps at a 20 um pitch, and signals route on M2 to M7. M8 and
-M9 inside the block carry only its own mesh. The IR-drop target of 2% for each rail is the block's
-share. The drop in the top's grid comes on top of it.
+Power is measured on the testbench's sustained workload, over its load window, at TT. The flow
+reports no power at SS or FF.
+
+.. list-table:: Power (route 3)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - total on the sustained workload, TT
+     - 40.39 mW
+     - route 3 sign-off run
+   * - of which the six SRAMs
+     - 21.82 mW (54%)
+     - route 3 sign-off run
+   * - standard cells on the sustained workload, TT
+     - 18.510 mW
+     - route 3 idle-power check
+   * - standard cells at idle, TT
+     - 0.867 mW (4.68% of the workload)
+     - route 3 idle-power check
+   * - eight copies on the sustained workload, TT
+     - 323.1 mW
+     - eight times the total above
+
+Idle means ``s_axis_tvalid`` low and the APB quiet, with no RBG pending.
+
+Estimates
+---------
+
+The SRAM has only a typical view, with no layout. These figures rest on it and are estimates:
+
+* the block's own setup and hold at the SRAM pins, for which the constraints derate the SRAM's
+  delays by 10%, early and late;
+* the SRAMs' power, and with it the total power and the IR drop;
+* the layout of the SRAM, whose cell is empty in the GDS.
+
+The timing models do not rest on the SRAM, since no port path passes through one.

@@ -20,12 +20,24 @@ foreach inst [$block getInsts] {
 # Estimate clock wires on M5, whose resistance is a third of the default
 set_wire_rc -clock -layer M5
 
+# Swap the clock gates to SLVT. Every gated branch passes one, and the RVT
+# gate took 39 ps at SS on the latest branch of route 3.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> gate]} {
+        $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_SL]
+        incr gates
+    }
+}
+puts "cts: $gates clock gates swapped to SLVT"
+
 # Build both trees from large SLVT buffers, in leaves of up to 30 sinks
 # within 60 um. With LVT buffers and the default clusters, the placement
 # estimate put the latest core_clk register at 465 ps at SS, and 392 ps with
-# these.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
-    -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
+# these. Route 3 reached 408.7 ps after extraction with BUFx8 stages of 50 ps
+# on its deepest branch, so only the two largest buffers remain.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
     -repair_clock_nets
 
@@ -94,83 +106,14 @@ release_test_controls
 estimate_parasitics -placement
 
 # Split each register leaf whose sinks see a slow edge into two halves, each
-# driven by its own buffer at its centre. The free-running registers are few
-# and far apart, so their leaves span up to 60 um. Leaves with an SRAM clock
-# pin stay whole, since a split there delays the SRAM by 40 ps.
-set leaf_slew_limit 85.0
-set leaf_sinks [dict create]
-foreach pin [all_registers -clock_pins -edge_triggered] {
-    dict lappend leaf_sinks [get_name [get_nets -of_objects $pin]] $pin
-}
-set dbu [$block getDbUnitsPerMicron]
-set split 0
-dict for {name pins} $leaf_sinks {
-    set slowest 0.0
-    set macro 0
-    foreach pin $pins {
-        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
-            set macro 1
-        }
-    }
-    if {$slowest <= $leaf_slew_limit || $macro} {
-        continue
-    }
-
-    # Order the sinks along the longer side of their box
-    set sinks {}
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        lappend sinks [list $x $y $pin]
-        lappend xs $x
-        lappend ys $y
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sinks [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
-    set middle [expr {([llength $sinks] + 1) / 2}]
-
-    foreach half [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]] {
-        if {[llength $half] == 0} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        set half_pins {}
-        foreach sink $half {
-            lassign $sink x y pin
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            lappend half_pins $pin
-        }
-        set location [list [expr {$sum_x / [llength $half] / double($dbu)}] [expr {$sum_y / [llength $half] / double($dbu)}]]
-        insert_buffer -net [get_nets -of_objects [lindex $half_pins 0]] -load_pins $half_pins \
-            -buffer_cell BUFx8_ASAP7_75t_SL -location $location \
-            -buffer_name clksplit_$split -net_name clksplit_net_$split
-        puts [format "cts: %s (%d sinks, slew %.1f ps): %d sinks on clksplit_%d" \
-            $name [llength $pins] $slowest [llength $half_pins] $split]
-        incr split
-    }
-}
-estimate_parasitics -placement
-
-# Drive the core_clk root from a buffer at the port. The port sits on the
-# north edge about 200 um from the root of the tree, and the external driver
-# alone took 77 ps to the root buffer in the placement estimate.
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set port_x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
-set port_y [expr {min(max([$port_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
-insert_buffer -net [get_nets core_clk] -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $port_x $port_y] \
-    -buffer_name clkbuf_port_core_clk -net_name core_clk_port
-estimate_parasitics -placement
-
-# Take delay buffers off the clock path of the latest core_clk register, the
-# one nearest the register first, until that path has none. The tree builder
-# balances the gated branches on its own delay model, which pads some of them
-# 30 ps past the deepest branch.
+# driven by its own buffer at its centre, and split the halves again if they
+# are still slow. The limit lies well under the specification's 60 ps at TT,
+# since route 3's leaves that reached 76 ps at TT after extraction had passed
+# 85 ps at SS here. A split adds a buffer stage, so it is undone where the
+# leaf's latest sink then arrives later than before and later than the
+# insertion budget, unless the leaf's clock path holds a delay buffer, which
+# the step below takes off. Leaves with an SRAM clock pin stay whole, since a
+# split there delays the SRAM by 40 ps.
 proc clock_path_cells {pin} {
     set cells {}
     while {1} {
@@ -189,6 +132,115 @@ proc clock_path_cells {pin} {
         }
     }
 }
+
+set leaf_slew_limit 60.0
+set insertion_budget 390.0
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set leaf_sinks [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        dict lappend leaf_sinks [get_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {name pins} $leaf_sinks {
+        set slowest 0.0
+        set macro 0
+        foreach pin $pins {
+            set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
+                set macro 1
+            }
+        }
+        if {$slowest <= $leaf_slew_limit || $macro} {
+            continue
+        }
+        set leaf_latest 0.0
+        foreach pin $pins {
+            set leaf_latest [expr {max($leaf_latest, [get_property $pin arrival_max_rise])}]
+        }
+
+        # Order the sinks along the longer side of their box
+        set sinks {}
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend sinks [list $x $y $pin]
+            lappend xs $x
+            lappend ys $y
+        }
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sinks [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+        set middle [expr {([llength $sinks] + 1) / 2}]
+
+        set buffers {}
+        foreach half [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]] {
+            if {[llength $half] == 0} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            set half_pins {}
+            foreach sink $half {
+                lassign $sink x y pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend half_pins $pin
+            }
+            set location [list [expr {$sum_x / [llength $half] / double($dbu)}] [expr {$sum_y / [llength $half] / double($dbu)}]]
+            insert_buffer -net [get_nets -of_objects [lindex $half_pins 0]] -load_pins $half_pins \
+                -buffer_cell BUFx8_ASAP7_75t_SL -location $location \
+                -buffer_name clksplit_$split -net_name clksplit_net_$split
+            # The new buffer's name carries a number that insert_buffer appends
+            set driver [get_pins -of_objects [get_nets -of_objects [lindex $half_pins 0]] -filter {direction == output}]
+            lappend buffers [get_full_name [get_cells -of_objects $driver]]
+            incr split
+        }
+
+        # Undo a split that makes the leaf late
+        estimate_parasitics -placement
+        set split_latest 0.0
+        foreach pin $pins {
+            set split_latest [expr {max($split_latest, [get_property $pin arrival_max_rise])}]
+        }
+        set padded 0
+        foreach cell [clock_path_cells [lindex $pins 0]] {
+            if {[string match delaybuf_* [get_name $cell]]} {
+                set padded 1
+            }
+        }
+        if {$split_latest > max($leaf_latest, $insertion_budget) && !$padded} {
+            # remove_buffers without a name would strip every buffer
+            if {[llength $buffers] == 0 || [llength [get_cells $buffers]] != [llength $buffers]} {
+                error "cts: split buffers of $name not found"
+            }
+            remove_buffers {*}$buffers
+            puts [format "cts: %s (%d sinks, slew %.1f ps) kept whole, split made it %.1f ps late" \
+                $name [llength $pins] $slowest [expr {$split_latest - $leaf_latest}]]
+        } else {
+            puts [format "cts: %s (%d sinks, slew %.1f ps) split, latest sink %.1f -> %.1f ps" \
+                $name [llength $pins] $slowest $leaf_latest $split_latest]
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# Drive the core_clk root from a buffer at the port. The port sits on the
+# north edge about 200 um from the root of the tree, and the external driver
+# alone took 77 ps to the root buffer in the placement estimate.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+set port_y [expr {min(max([$port_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -net [get_nets core_clk] -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $port_x $port_y] \
+    -buffer_name clkbuf_port_core_clk -net_name core_clk_port
+estimate_parasitics -placement
+
+# Take delay buffers off the clock path of the latest core_clk register, the
+# one nearest the register first, until that path has none. The tree builder
+# balances the gated branches on its own delay model, which pads some of them
+# 30 ps past the deepest branch.
 set register_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER)} {
@@ -224,6 +276,7 @@ while {1} {
 report_clock_skew
 
 # Repair setup, then hold at both corners with a margin for extraction
+derate_sram_checks
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
@@ -232,5 +285,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+derate_sram_checks 1.0
 write_timing_report build/flow/reports/4_1_cts_timing.rpt
 save_stage build/flow/results/4_1_cts.odb

@@ -1,7 +1,7 @@
 # Detailed routing
 
 source flow/load.tcl
-read_db build/flow/results/5_1_global_route.odb
+read_db build/flow/results/5_1_route_repair.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 

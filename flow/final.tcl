@@ -1,7 +1,7 @@
 # Fill and parasitics
 
 source flow/load.tcl
-load_timing build/flow/results/5_2_detail_route.odb 1
+load_timing build/flow/results/5_3_eco_route.odb 1
 
 # Fill every empty site of every row
 set fill_cells {}

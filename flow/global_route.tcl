@@ -3,6 +3,7 @@
 source flow/load.tcl
 load_timing build/flow/results/4_1_cts.odb 1
 release_test_controls
+derate_sram_checks
 
 # Hold back more of M2 and M3 than of the upper layers. Most markers of the
 # detailed router were end-of-line keep-out on M2 and M3 among the cell pins,
@@ -18,10 +19,10 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file build/flow/reports/5_1_congestion.rpt
 
 # Repair slew and capacitance, then timing, on routed parasitics. The margins
-# cover the longer wires of detailed routing: route 2 lost 57 ps of setup and
-# gained 103 slew violations at SS between global routing and extraction.
+# cover the longer wires of detailed routing, whose extracted capacitance on
+# long nets came out up to 45% over the estimate in route 3.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 
 # Allow 60 um of displacement, since repair puts some wire buffers over an SRAM
@@ -31,6 +32,12 @@ global_route -end_incremental -congestion_report_file build/flow/reports/5_1_con
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
+
+# Repair slew and setup once more, since the hold buffers load long nets. In
+# the first global route of this flow, hold buffers at the SRAM data inputs
+# left a write data register driving 29 fF with a 376 ps edge.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_timing.rpt
@@ -40,5 +47,6 @@ global_route -end_incremental -congestion_report_file build/flow/reports/5_1_con
 check_antennas -report_file build/flow/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
+derate_sram_checks 1.0
 write_timing_report build/flow/reports/5_1_global_route_timing.rpt
 save_stage build/flow/results/5_1_global_route.odb

@@ -20,13 +20,37 @@ proc read_timing_views {} {
     }
 }
 
+# Set the wire estimates. The signal layers' capacitance is raised by 12%,
+# the median excess of the extracted capacitance over the global-route
+# estimate on route 3's nets of over 5 fF, while the resistance agreed within
+# 7%. The clock estimate stays the platform's.
+proc set_wire_estimates {} {
+    source $::platform/setRC.tcl
+    set scale 1.12
+    set scaled 0
+    set channel [open $::platform/setRC.tcl]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            incr scaled
+        } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+            set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            incr scaled
+        }
+    }
+    close $channel
+    if {$scaled != 7} {
+        error "set_wire_estimates: found $scaled of the 7 signal wire settings in setRC.tcl"
+    }
+}
+
 # Read a database and its constraints, with the views at both corners
 proc load_timing {database {clock_tree_built 0}} {
     set ::clock_tree_built $clock_tree_built
     read_timing_views
     read_db $database
     read_sdc constraints/func.sdc
-    source $::platform/setRC.tcl
+    set_wire_estimates
     set_dont_use $::env(DONT_USE_CELLS)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -36,6 +60,14 @@ proc load_timing {database {clock_tree_built 0}} {
 # see the scan paths and the scan_en net.
 proc release_test_controls {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+# Raise the SRAM's setup and hold times by half for the flow's repairs only.
+# Its 50 ps hold time is the largest in the block, and route 3's last hold
+# miss lost 14 ps at an SRAM input between global routing and extraction.
+proc derate_sram_checks {{factor 1.5}} {
+    set_timing_derate -cell_check -early $factor [get_lib_cells */$::env(SRAM_MASTER)]
+    set_timing_derate -cell_check -late $factor [get_lib_cells */$::env(SRAM_MASTER)]
 }
 
 # Report setup and hold at both corners, with the worst paths of each clock

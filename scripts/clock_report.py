@@ -52,7 +52,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master" *] {
 
 set inputs {}
 foreach port [all_inputs] {
-    if {![string match scan_* [get_name $port]] && [get_name $port] ni $clock_ports} {
+    if {![string match scan_* [get_name $port]] && [get_name $port] ni $clock_ports
+        && [get_name $port] ni $asynchronous_resets} {
         lappend inputs $port
     }
 }
@@ -109,6 +110,22 @@ def settings():
     return result
 
 
+def asynchronous_resets():
+    """Reset ports that design.json declares asynchronous.
+
+    Their registers are not port registers. Such an input has no budget relative to
+    the clock (the constraints bound it with set_max_delay -ignore_clock_latency),
+    and only a synchronizer's first stage samples it, so that stage's clock arrival
+    moves no port budget.
+    """
+    design = json.loads(pathlib.Path("design.json").read_text())
+    resets = [design["reset"]] + design.get("more_resets", [])
+    ports = [reset["port"] for reset in resets if not reset["sync"]]
+    if not ports:
+        raise SystemExit("clock report: design.json declares no asynchronous reset")
+    return ports
+
+
 def liberty_files(corner, flow):
     condition = corner.upper()
     nldm = f"{flow['PLATFORM_DIR']}/lib/NLDM"
@@ -144,6 +161,7 @@ def measure_corner(args):
     tcl("read_sdc constraints/func.sdc")
 
     tcl(f"set sram_master {flow['SRAM_MASTER']}")
+    tcl(f"set asynchronous_resets {{{' '.join(asynchronous_resets())}}}")
     records = tcl(MEASURE).splitlines()
 
     # Delay one port register's clock and measure again

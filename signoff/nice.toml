@@ -96,3 +96,16 @@ reason = "the flow swaps flops for scan flops and stitches the chains after plac
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# hand-off views, committed under views/, against the ones make views writes
+[[rebuilt]]
+committed = "views/nice.lef"
+built = "build/flow/views/nice.lef"
+
+[[rebuilt]]
+committed = "views/nice_ss.lib"
+built = "build/flow/views/nice_ss.lib"
+
+[[rebuilt]]
+committed = "views/nice_ff.lib"
+built = "build/flow/views/nice_ff.lib"

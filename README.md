@@ -65,14 +65,23 @@ the mutant check, the four-state reset simulation (and its planted fault), the f
 scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed
 database, and the floorplan and scan check (and its planted fault).
 
-CI prints the mutant check's count but does not fail on it, and this is a waiver. The first draw
-leaves five survivors in the 30 drawn over all modules. Four of them only keep a chip enable or a
-clock gate open, and signoff replaces such a mutant when its proof or its power-only analysis
-finishes inside a fixed CPU limit of 17 to 20 s. On this design that analysis finishes in some runs
-and not in others, so the count is 26 of 30 (the bar) in some runs and 25 in others with the same
-sources. Each survivor was simulated side by side with the RTL on every bench run and on extra
-resets, caps and status reads, and none changed a port, so no bench run within the bench's rules
-can catch them. `make signoff` runs the mutant check as part of the full run, where it counts.
+CI fails when the mutant check falls below its bar. Of the 30 mutants that signoff draws over
+all modules, 26 or 27 are caught (26 needed) in the runs after the bench's reset changes, and 16
+of the 20 control mutants (14 needed). The count moves by one because signoff sets aside the
+mutant that only holds bank S's clock gate open when its proof ends inside a fixed CPU limit of
+17 s, which `patience` does not raise. CI runs the check with nothing else beside it.
+
+Each survivor that is neither a clock-gate enable nor a chip enable was applied to a copy of the
+RTL and simulated beside the design on all twelve bench runs, and no output port differed in any
+cycle, for these reasons:
+
+| Survivor | Mutation | Why no port shows it |
+|---|---|---|
+| 16 | `step == SCALE_DRAIN` stuck at 1 in the clear of `scale_count` | `scale_count` is already zero when START is entered, and no scaler commit can arrive in START |
+| 30 | an extra write of a prescaled row to bank T, address 0, in START | SQUARE rewrites rows 0 to 7 of bank T before CHECK reads them, and the tracker holds any earlier read |
+| 91 | `pass_base == 0` inverted in `new_row` | the same A row is loaded again into the same row register, and no write meets A's bank in those steps |
+| 101 | the reset of `matrix_post.test_valid` removed | its only input is reset from the first reset edge, and every register that reads it is itself in reset for at least three cycles |
+| 108 | the step term of the `pending_bank` update stuck at 1 | the extra updates write values that are unchanged or overwritten before the next product list starts |
 
 ## Flow and sign-off
 
