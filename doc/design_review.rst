@@ -162,8 +162,9 @@ The routed database of route 3 and its sign-off run were read against the requir
        each unit and handshake mask, so every copy changes on the same edge. The core domain now
        enters and leaves reset three edges after the pin. The crossing is listed under the
        ``reset`` scheme, whose structure sign-off verifies.
-     - sign-off ``crossings``; bench ``reset_traffic``, ``reset_idle`` and the other reset runs
-     - see ``runs/route-4.rst``
+     - sign-off ``crossings``; bench ``reset_traffic`` (with eleven minimum-length resets during
+       iterations), ``reset_idle`` and ``status_reset``
+     - bench passes 16 of 16 items on the new RTL; crossings to be judged in route 4's sign-off run
    * - LR-2
      - Setup at SS met only after threshold-voltage swaps on the routed database (-32.2 ps
        before them). The worst path drove a 134 um wire from an AO22x1 into a bank R address
@@ -172,15 +173,18 @@ The routed database of route 3 and its sign-off run were read against the requir
      - SRAM input registers are moved next to their logic after global placement; wire
        capacitance estimates are raised by 12% to match extraction; slew repair at global route
        keeps a 20% margin.
-     - routed setup slack before the ECO, in the run record
-     - see ``runs/route-4.rst``
+     - extracted setup of the routed database before any ECO (``runs/route-4.rst``)
+     - passes: +16.9 ps at SS before any ECO in route 4
    * - LR-3
      - The mutant check was not binding in CI, because its count moved between 25 and 27 of 30
        with whether time-limited proofs finished.
      - medium
-     - CI fails on the mutant check again; the survivors are analysed in the README.
+     - CI fails on the mutant check again. Each survivor that is not a clock-gate or chip enable
+       was simulated beside the design on every bench run; the README gives the reason no port
+       shows it.
      - CI (``make ci``)
-     - see ``runs/route-4.rst``
+     - passes: 26 or 27 of 30 and 16 of 20 in four runs; the count can still fall to 25 when two
+       set-aside proofs both time out
    * - LR-4
      - The README's figures did not name the commit they came from.
      - low

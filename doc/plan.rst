@@ -445,21 +445,25 @@ data at every stage.
 Clock trees
 -----------
 
-Both trees are built after detailed placement from SLVT buffers (BUFx12 at the root, BUFx12, BUFx8
-and BUFx4 below), with clock wires estimated on M5, whose resistance is about a third of the
+Both trees are built after detailed placement from SLVT buffers, BUFx16f at the root and BUFx16f
+or BUFx12 below, with clock wires estimated on M5, whose resistance is about a third of the
 default estimate. Leaves hold up to 30 sinks within 60 um. Each clock gate roots a subtree of its
 own, and the tree builder balances the gated and free-running branches with chains of delay
-buffers. The SLVT buffers add about 400 cells to the SLVT share,
+buffers. The clock gates are swapped to their SLVT flavor before the tree is built, because every
+gated branch passes one. The SLVT buffers and gates add a few hundred cells to the SLVT share,
 which stays well under its limit.
 
 Three corrections follow the tree builder. A register leaf whose slowest sink sees more than
-85 ps of slew at SS in the placement estimate is split into two halves along the longer side of
-its sinks' box, each driven by a BUFx8 at its centre, because the sparse free-running registers
-(the core reset copies among them) spread over 60 um leaves. A BUFx16f is placed at the
-``core_clk`` port, which lies about 200 um from the root of the tree. Then the delay buffer nearest
-the latest register on its clock path is taken off, one at a time, until that path has none,
-because the builder balances the gated branches on its own delay model and pads some of them
-past the deepest one.
+60 ps of slew at SS in the placement estimate is split into two halves along the longer side of
+its sinks' box, each driven by a BUFx8 at its centre, and a half that is still slow is split once
+more. The sparse free-running registers (the core reset copies among them) spread over whole
+leaves, and the limit lies well under the 60 ps at TT that the clock pins must meet, because
+extraction slows the leaves. A split adds a buffer stage, so it is undone where it would make the
+leaf's latest sink later than before and later than 390 ps, unless a delay buffer above the leaf
+can be taken off. A BUFx16f is placed at the ``core_clk`` port, which lies far from the root of
+the tree. Then the delay buffer nearest the latest register on its clock path is taken off, one at
+a time, until that path has none, because the builder balances the gated branches on its own delay
+model and pads some of them past the deepest one.
 
 The SRAM clock pins are taken off their nets before the tree is built and are then connected to
 the register leaf of the same gated clock whose driver is nearest to the pin. Left on their nets,
@@ -473,10 +477,18 @@ arrivals, which must stay within 30 ps of their mean.
 
 After the tree the constraints are read again with the clocks propagated, so that the port
 budgets count from the mean clock arrival at the registers. Setup is repaired at SS with a margin
-of 5 ps, then hold at SS and FF together with a margin of 8 ps. Both repairs run again on
-global-route parasitics. The scan controls are left free in these repairs, so that the shift
-paths from QN to SI also get hold buffers. On global-route parasitics, setup is repaired with a
-margin of 20 ps and slew and capacitance with 10%, for the longer wires of detailed routing.
+of 5 ps, then hold at SS and FF together with a margin of 8 ps. The scan controls are left free in
+these repairs, so that the shift paths from QN to SI also get hold buffers. In every repair of the
+flow the SRAM's setup and hold times are raised by half, which gives its inputs 25 ps more hold
+margin, because the SRAM's 50 ps hold time is the largest in the block and its inputs lost up to
+14 ps between global routing and extraction.
+
+Every stage estimates signal wires with the platform's per-layer resistance and 1.12 times its
+capacitance, the median ratio of extracted to estimated capacitance on the nets of over 5 fF of an
+earlier routed database. On global-route parasitics, slew and capacitance are repaired with a
+margin of 20% and setup with a margin of 20 ps, then hold. The design is then routed globally
+again and the three repairs are repeated on the new routes until slew passes, setup keeps 10 ps
+and hold passes, because each round's legalization and rerouting moves wires.
 
 Floorplan
 ---------
@@ -511,6 +523,12 @@ Each pin edge has its own channel of at least 20 um, and two pin edges that face
 one of at least 40 um. The hold buffers of the SRAM inputs (about five for each pin) go on the band
 side of the channels. The MAC lanes, their operand registers and ``matrix_post`` occupy the centre
 band, ``stream_in`` the west end and ``stream_out`` and ``apb_regs`` the east end.
+
+Cells are placed for wire length at a density of 50%. A register that drives SRAM inputs has a
+whole cycle from its clock to the SRAM pin, while its D pin ends a path of up to ten gates, so
+after global placement each such register that lies more than 50 um from the gate driving its D
+pin is moved next to that gate, with the inverter it drives. Repair then buffers the long wire on
+the register's output side.
 
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, which reaches the M1 rails through
 M2 followpins and straps on the layers between, and the SRAMs' M4 supply pins through M5 straps

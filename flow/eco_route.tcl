@@ -14,9 +14,24 @@ read_spef -corner ff build/flow/results/5_3_before.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Pass the database on unchanged when nothing misses the limits. The later
-# threshold-voltage ECO trims setup and slew without routing.
-set slew_misses [sta::max_slew_violation_count]
+# Pass the database on unchanged when every miss lies within reach of the
+# threshold-voltage ECO, which trims setup and speeds up drivers whose edge is
+# within 20 ps of the slew limit, without routing.
+set slew_limit 320.0
+set slew_misses 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > $slew_limit + 20.0} {
+                incr slew_misses
+            }
+        }
+    }
+}
 set hold_misses 0
 set hold_pins [all_registers -data_pins]
 foreach cell [get_cells -hierarchical -filter "ref_name == $::env(SRAM_MASTER)"] {
@@ -28,7 +43,7 @@ foreach pin $hold_pins {
         incr hold_misses
     }
 }
-puts "eco: $slew_misses pins over the slew limit, $hold_misses inputs missing hold"
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit, $slew_misses drivers more than 20 ps over it, $hold_misses inputs missing hold"
 if {$slew_misses == 0 && $hold_misses == 0} {
     save_stage build/flow/results/5_3_eco_route.odb
     exit

@@ -89,3 +89,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers after pass 5
      - 8,754
      - ``route-3.rst``
+   * - route 4, reset synchronizer, repairs on routes, new tree
+     - detailed routing; rerouting ECO running
+     - +16.9 (extracted, before any ECO)
+     - 0
+     - -0.5 (scan inputs, two endpoints)
+     - 0
+     - 0 router markers after pass 5
+     - 9,039
+     - ``route-4.rst``

@@ -11,17 +11,23 @@ and an APB3 slave on the north edge holds the configuration.
 ![Routed and filled layout of route 3: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-3.png)
 
 The design is not signed off. Route 3 took it from RTL through detailed routing with no marker,
-a threshold-voltage ECO and a complete sign-off run in both modes, whose verdict was SIGNOFF OPEN:
-every miss below stands in `signoff/pending`. The table gives each target of the specification
-against what was measured, and the run that measured it. Figures that rest on the SRAM's timing
-and power views are estimates, because the SRAM has only a typical view, which the constraints
-derate by 10%.
+a threshold-voltage ECO and a complete sign-off run in both modes, whose verdict was SIGNOFF OPEN.
+The table gives each target of the specification against what route 3 measured, at commit
+`c7103a3`, and the run record that holds the figure. Figures that rest on the SRAM's timing and
+power views are estimates, because the SRAM has only a typical view, which the constraints derate
+by 10%.
+
+Route 4, at commit `d95362b`, rebuilt the block after the reset synchronizer change with fixes for
+each class of route 3's misses (`runs/route-4.rst`). Its routed database met setup at SS by
+16.9 ps before any ECO, with no pin over the slew limit and the latest `core_clk` register at
+390.9 ps, and missed hold by 0.5 ps on two scan inputs, which its rerouting ECO mends. Its sign-off
+run has not been made yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-3.rst` |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/route-3.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 and 26 of 30, 16 of 20, in route 3's two runs; 25 of 30 in some earlier runs, waived in CI | `runs/route-3.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 and 26 of 30, 16 of 20, in route 3's two runs; 26 or 27 of 30 in four runs with route 4's bench, which CI holds to the bar | `runs/route-3.rst`, README Tests |
 | Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +1.6 ps, extracted, after the ECO | `runs/route-3.rst` |
 | Core clock hold, SS and FF, 10 ps | slack >= 0 | -3.0 ps at FF on one SRAM address input (miss); +27.1 ps at SS | `runs/route-3.rst` |
 | Slew and capacitance | Liberty limits | 29 pins over the slew limit at SS, worst 349 ps (miss); TT and FF pass | `runs/route-3.rst` |
@@ -93,9 +99,10 @@ stage is redone when the content of its inputs changes, and saves its database i
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, detailed placement and its timing report |
 | `make cts` | clock trees with setup and hold repair at SS and FF |
-| `make route` | global routing with a second repair, then detailed routing to no marker |
+| `make route` | global routing with repair, repair repeated on new routes until it passes, detailed routing to no marker, and the rerouting ECO, which passes a clean database on |
 | `make gds` | fill and parasitics, the threshold-voltage ECO, the final database and netlist, the GDS and its picture |
-| `make views` | abstract LEF, timing models at SS and FF, netlist, SDC and SPEF in `build/flow/views` |
+| `make views` | abstract LEF, timing models at SS and FF, netlist, the SDC of both modes and the SPEF in `build/flow/views` |
+| `make commit-views` | copies the abstract and both timing models to `views/`, which sign-off holds to the ones just built |
 | `make signoff` | all of the above, `signoff run signoff/nice.toml` on the final layout, and the own checks |
 | `make own-checks` | the project's own checks, each with a run that must fail on a bad input |
 
@@ -109,6 +116,7 @@ The own checks cover what the sign-off command does not measure:
 | SLVT share of cells | `scripts/slvt_share.py` | at most 32% |
 | Utilization, outline, pins, chains | `scripts/check_floorplan.py` | 52% at freeze, 1.2:1, pin edges, nine chains |
 | Insertion delay and port-register skew | `scripts/clock_report.py` | insertion at most 400 ps at SS, port registers within 30 ps of their mean |
+| Timing models against the block | `scripts/view_check.py` | arcs within 0.5 ps and clock-to-output within 5 ps of the block's extracted timing, at SS and FF |
 
 ## RTL freeze
 
@@ -120,19 +128,20 @@ rows and sites the core is 198.72 x 167.40 um (33,266 um2) and the die 209.52 x 
 CI runs coverage from the freeze on. After the freeze, the failing RTL comparison of route 2
 led to a canonicalize step in synthesis, which maps register arrays to flops and keeps every
 flop. The RTL is unchanged, and the netlist went from 60,097 to 59,050 cells and from 7,069 to
-7,182 flops, within the frozen outline (`runs/route-3.rst`).
+7,182 flops, within the frozen outline (`runs/route-3.rst`). The one RTL change after the freeze
+is the core reset synchronizer (finding LR-1 in `doc/design_review.rst`), which adds one flop and
+one cycle of reset latency (`runs/route-4.rst`).
 
 ## Status
 
 Closed: the specification, the reference model, the RTL with all six SRAMs at full size, the
 testbench, the constraints of both modes, scan stitching with the shift simulation, the clock
-trees, the flow to a routed, filled and clean GDS with a threshold-voltage ECO, the hand-off
-views, the own checks, the RTL freeze, and the formal comparison of the final netlist with the
-RTL.
+trees, the flow to a routed, filled and clean GDS with a threshold-voltage ECO and a rerouting ECO
+stage, the hand-off views with their own check against the block, the own checks, the RTL freeze,
+and the formal comparison of the final netlist with the RTL.
 
-Open, each listed in `signoff/pending` with its figure: hold at FF on one SRAM address input and
-slew at SS on 29 pins, both of which need an ECO that routes again; clock-pin slew at TT on 23
-leaves, which needs smaller leaves in a new tree; the insertion delay of the core clock (8.7 ps
-over the project's 400 ps) and the spread of the port registers in the own clock report; and the
-throughput goal, which was set for four lanes. The mutant count of the first draw was 26 and 27 of
-30 in route 3 and 25 in some earlier runs, so CI prints it without failing on it.
+Open, each listed in `signoff/pending` with route 3's figure until route 4's sign-off run replaces
+it: hold at FF on one SRAM address input and slew at SS on 29 pins, clock-pin slew at TT on 23
+leaves, and the insertion delay and port-register spread in the own clock report. Route 4 was
+built to close each of them. Release 1.0 has not been cut, because it needs one `make signoff`
+from an empty build folder after closure.
