@@ -61,8 +61,8 @@ reason = "APB reset pin into its two-flop reset_synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_reset.sync_last"]
-reason = "synchronized APB reset into a synchronizer of the core domain, which then loads the shadow registers with their reset values"
+from = ["u_apb_reset.copy"]
+reason = "synchronized APB reset (the output of the APB reset synchronizer's second stage) into a synchronizer of the core domain, which then loads the shadow registers with their reset values"
 
 [[crossing]]
 scheme = "reset"
