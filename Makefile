@@ -280,11 +280,13 @@ function:
 	signoff run signoff/nice.toml --only lock,design,bench,coverage -j 3 --out $(SIGNOFF_OUT)/function
 
 # Run the mutant check and fail when either count is below its bar. The count
-# of all mutants is 26 or 27 of 30 (26 needed). Signoff sets aside the survivor
-# that only holds bank S's clock gate open when its proof ends inside a fixed
-# 17 s CPU limit, which patience does not raise and a loaded machine can exceed.
+# of all mutants is 25 to 27 of 30 (26 needed). Signoff sets aside the two
+# survivors that only hold bank S's chip enable or clock gate on when their
+# proofs end inside a fixed 17 s CPU limit, which patience does not raise, and
+# the count falls to 25 when both proofs run over. One job keeps other mutants'
+# simulations from slowing those proofs.
 mutants:
-	signoff run signoff/nice.toml --only mutants -j 3 --out $(SIGNOFF_OUT)/mutants
+	signoff run signoff/nice.toml --only mutants -j 1 --out $(SIGNOFF_OUT)/mutants
 
 reset-check:
 	python3 scripts/reset_xcheck.py

@@ -7,9 +7,10 @@ domain on ``apb_pclk`` (100 MHz, asynchronous to the core), nine scan chains and
 mesh up to M9. You place it as one macro, connect its two streams, its APB slave, its clocks,
 resets and scan ports and its two supplies, and time it at the top with its timing models.
 
-The figures in the tables below come from route 3, the last complete routed run, and each table
-names the run that gave them. Route 3 is not signed off. Where one of its open items touches the
-top, it is given below.
+The figures in the tables below come from route 3, and each table names the run that gave them.
+Route 4 rebuilt the block, and the views under ``views/`` are route 4's. Where route 4 has
+measured a figure that matters at the top, it is given beside route 3's in the text. Neither run
+is signed off. Where an open item touches the top, it is given below.
 
 Views
 -----
@@ -158,7 +159,9 @@ The insertion delays are the rising-edge values of the models' clock tree paths,
 ``make view-check`` finds equal to the block's own register clock pins. The mean arrivals are
 those of route 3's sign-off run. The specification holds the latest ``core_clk`` register arrival
 at SS to 400 ps, so that you can balance the block with a short trunk. Route 3 misses it at
-408.7 ps, with the port driver and OCV.
+408.7 ps, with the port driver and OCV, and route 4 meets it at 388.8 ps (``make clock-check``).
+Route 4's timing models carry a ``core_clk`` insertion delay of 234.6 to 359.7 ps at SS on the
+rising edge.
 
 The block was closed to these port budgets, with 30 ps of setup and 10 ps of hold uncertainty on
 both clocks:
