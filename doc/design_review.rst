@@ -164,7 +164,9 @@ The routed database of route 3 and its sign-off run were read against the requir
        ``reset`` scheme, whose structure sign-off verifies.
      - sign-off ``crossings``; bench ``reset_traffic`` (with eleven minimum-length resets during
        iterations), ``reset_idle`` and ``status_reset``
-     - bench passes 16 of 16 items on the new RTL; crossings to be judged in route 4's sign-off run
+     - bench passes 16 of 16 items; in route 4's sign-off run the core reset passed under the
+       ``reset`` scheme, and the crossings check passed 8 of 8 items once the APB reset entry
+       was renamed (``runs/route-4.rst``)
    * - LR-2
      - Setup at SS met only after threshold-voltage swaps on the routed database (-32.2 ps
        before them). The worst path drove a 134 um wire from an AO22x1 into a bank R address
@@ -174,7 +176,8 @@ The routed database of route 3 and its sign-off run were read against the requir
        capacitance estimates are raised by 12% to match extraction; slew repair at global route
        keeps a 20% margin.
      - extracted setup of the routed database before any ECO (``runs/route-4.rst``)
-     - passes: +16.9 ps at SS before any ECO in route 4
+     - passes: +16.9 ps at SS on route 4's routed database before any ECO, +22.8 ps signed off
+       with no threshold-voltage swap
    * - LR-3
      - The mutant check was not binding in CI, because its count moved between 25 and 27 of 30
        with whether time-limited proofs finished.
@@ -183,8 +186,8 @@ The routed database of route 3 and its sign-off run were read against the requir
        was simulated beside the design on every bench run; the README gives the reason no port
        shows it.
      - CI (``make ci``)
-     - passes: 26 or 27 of 30 and 16 of 20 in four runs; the count can still fall to 25 when two
-       set-aside proofs both time out
+     - CI fails below the bar; 25 to 27 of 30 measured, so CI can still fail when two set-aside
+       proofs both run over their CPU limit (README, Tests)
    * - LR-4
      - The README's figures did not name the commit they came from.
      - low

@@ -164,6 +164,127 @@ Extracted timing of the routed database, with the scan controls free::
 The routed database meets setup at SS by 16.9 ps before any ECO (-32.2 ps in route 3) and has no
 pin over the slew limit (93 in route 3). The clock report on it passes: latest ``core_clk``
 register at 390.9 ps at SS, port registers within 16.7 ps of their mean at SS and 13.1 ps at FF.
-Two inputs miss hold by up to 0.5 ps, so the rerouting ECO put 30 buffers at the inputs with less
-than 5 ps of hold slack, mostly scan inputs of the MAC array and the scaler, and routes the block
-again.
+Two inputs miss hold by up to 0.5 ps, so the rerouting ECO stage ran.
+
+Rerouting ECO
+-------------
+
+The stage put 30 buffers (BUFx2) next to the inputs with less than 5 ps of hold slack and 40 ps
+of setup room, mostly scan inputs in the MAC array and the scaler and one ``matrix_post`` data
+input. Legalization moved no other cell (largest move 3.6 um). With every signal wire destroyed,
+the router ran on the new guides::
+
+   pass 0   21,351 violations
+   pass 1    3,809 violations
+   pass 2    2,833 violations
+   pass 3      123 violations
+   pass 4        9 violations
+   pass 5        0 violations
+
+It took 98 minutes on 10 threads with a peak of 30 GB. Fill, extraction and the timing report of
+the final stage then read:
+
+::
+
+   ss setup worst slack     22.8 ps  total negative slack        0.0 ps
+   ff hold  worst slack      4.5 ps  total negative slack        0.0 ps
+   ss hold  worst slack     29.1 ps  total negative slack        0.0 ps
+   ff setup worst slack    274.5 ps  total negative slack        0.0 ps
+
+with no slew, capacitance or fanout violator. The threshold-voltage ECO that follows found nothing
+to do and made no swap.
+
+=============================  ======================  ======================
+Figure, extracted              Routed, before the ECO  After the rerouting ECO
+=============================  ======================  ======================
+Setup at SS                    +16.9 ps                +22.8 ps
+Hold, scan controls free       -0.5 ps, 2 inputs       not measured
+Hold at FF, functional         not measured            +4.5 ps
+Hold at SS, functional         not measured            +29.1 ps
+Slew over 320 ps               0 pins                  0 pins
+Cells                          67,533                  67,563
+Router markers                 0                       0
+=============================  ======================  ======================
+
+The stage's own reading before the ECO timed the scan controls free, as the flow's repairs do,
+while the final report times functional mode. Sign-off judges both modes below.
+
+Sign-off run
+------------
+
+``make gds views commit-views`` built the GDS and the hand-off views, and the two parts of ``make
+signoff`` then ran side by side: ``signoff run signoff/nice.toml -j 8 --record`` and ``make
+own-checks``. The command's lines::
+
+   PASS  lock, rebuilt, design, size, structure, bench, coverage, equiv, rtl, placement,
+         gatesim, grid, mutants, macros, power, parasitics, corners, lvs, drc, ir,
+         exceptions, constrained, sdc, routing, goals
+   FAIL  crossings    6 of 8 items passed
+         fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb_reset.copy (apb_pclk)
+              to u_apb_regs.u_apb_reset_synchronizer.sync_first (core_clk)
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row nice:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row nice:slack: remove the row
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 63.366 ps (at most 60), u_bank_r/u_sram/rdata[247]$_DFF_P_/CLK;
+              3 of 7183 pins over
+   SIGNOFF FAIL nice (not signed off): 25 passed; failed: crossings, slack, electrical;
+   open: clocks; not applicable: frozen, antenna, levels, faults, record
+
+The run took 72 minutes beside the own checks and other runs. It wrote 18 figures to
+``runs/signoff.csv`` with ``--record``. The crossings check failed on one configuration entry. With one reset copy, the APB reset
+synchronizer's output is now the net ``copy``, and the entry still named ``u_apb_reset.sync_last``,
+so the crossing into the core domain came out as unlisted. The entry now names
+``u_apb_reset.copy``, and ``signoff run --only crossings`` on the same database then passed 8 of 8
+items, the core reset among them under the ``reset`` scheme. Slack and electrical failed only on
+their pending rows from route 3, which nothing failed under any more, and the rows are removed.
+The routing check re-examined two tiles at smaller sizes and passed 6 of 6 items. The three clock
+pins over 60 ps at TT are read data registers of bank R on the one leaf that also carries the
+bank's SRAM clock pin (31 sinks, 7.5 by 22.2 um); the tree step keeps such a leaf whole, since a
+split there delays the SRAM.
+
+=============================  ==========================  ==========================
+Figure                         Route 3 after its VT ECO    Route 4, no VT swap
+=============================  ==========================  ==========================
+Setup at SS                    +1.6 ps                     +22.8 ps
+Hold at FF                     -3.0 ps, 1 endpoint         +4.5 ps (both modes)
+Slew over 320 ps at SS         29 pins, 349 ps             0 pins
+Clock-pin slew at TT           76.4 ps, 23 pins            63.4 ps, 3 pins (miss)
+Latest core_clk register, SS   408.7 ps                    388.8 ps
+Power on the workload, TT      40.4 mW                     41.6 mW
+IR drop, VDD and VSS           0.50%, 0.50%                0.66% worst rail
+=============================  ==========================  ==========================
+
+Own checks
+----------
+
+=========================  ==============================================  ======
+Check                      Result                                          Fault
+=========================  ==============================================  ======
+Scan shift, 9 chains       887 or 888 x 8 and 73 flops, all returned       fails
+                           exactly
+Four-state reset           no control output unknown after reset           fails
+Idle power                 1.087 mW idle, 19.710 mW load, 5.51%            fails
+SLVT share                 15,748 of 67,563 cells, 23.3%                   fails
+Utilization and floorplan  55.2%, pins, macros, channels and chains pass   fails
+Clock report               latest core_clk register 388.8 ps at SS; port   fails
+                           registers within 16.4 ps of their mean and
+                           16.9 ps of all registers' at SS
+View check                 every arc within 0.5 ps, clock-to-output        fails
+                           within 4.35 ps at SS, insertion exact
+=========================  ==============================================  ======
+
+The clock report no longer counts the registers of ``core_rst_n`` and ``apb_presetn`` as port
+registers: design.json declares both resets asynchronous, the constraints bound them with
+``set_max_delay -ignore_clock_latency``, and only a synchronizer's first stage samples them, so
+that stage's clock arrival moves no port budget. On route 3's database the corrected report read
+18.4 ps and 26.4 ps at SS where the old one read 30.7 and 44.7 ps. Its fault run, six buffers
+ahead of one port register, fails as before.
+
+Not run or not checked
+----------------------
+
+The sign-off run's DRC covered 76 of the die's 378 windows. The full run was not repeated after the
+crossings entry was corrected, so the block has no SIGNOFF PASS from one run yet. Release 1.0,
+which needs one ``make signoff`` from an empty build folder, was not cut.

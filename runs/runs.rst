@@ -90,11 +90,20 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 8,754
      - ``route-3.rst``
    * - route 4, reset synchronizer, repairs on routes, new tree
-     - detailed routing; rerouting ECO running
-     - +16.9 (extracted, before any ECO)
-     - 0
-     - -0.5 (scan inputs, two endpoints)
+     - detailed routing (+16.9 ps setup, -0.5 ps hold on two scan inputs, before any ECO)
+     - n/a
+     - n/a
+     - n/a
      - 0
      - 0 router markers after pass 5
      - 9,039
+     - ``route-4.rst``
+   * - route 4, rerouting ECO (30 hold buffers, full reroute)
+     - GDS and full sign-off run, SIGNOFF FAIL (crossings entry name, stale pending rows)
+     - +22.8 (extracted, no VT swap)
+     - 0
+     - +4.5 (FF, both modes)
+     - 0
+     - 0 router markers after pass 5; DRC passes
+     - 9,041
      - ``route-4.rst``

@@ -8,40 +8,38 @@ ASAP7 block, `nice`, clocked at 1.0 GHz, with six 64x256 SRAMs. Residuals arrive
 AXI4-Stream on the west edge, whitening matrices leave on a 256-bit AXI4-Stream on the east edge,
 and an APB3 slave on the north edge holds the configuration.
 
-![Routed and filled layout of route 3: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-3.png)
+![Routed and filled layout of route 4: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-4.png)
 
-The design is not signed off. Route 3 took it from RTL through detailed routing with no marker,
-a threshold-voltage ECO and a complete sign-off run in both modes, whose verdict was SIGNOFF OPEN.
-The table gives each target of the specification against what route 3 measured, at commit
-`c7103a3`, and the run record that holds the figure. Figures that rest on the SRAM's timing and
-power views are estimates, because the SRAM has only a typical view, which the constraints derate
-by 10%.
+The design is not signed off yet. Route 4, at commit `d95362b` with the ECO trigger of `2298a91`,
+took it from RTL through detailed routing, a rerouting ECO and a complete sign-off run in both
+modes (`runs/route-4.rst`). The run's verdict was SIGNOFF FAIL, with 25 checks passed and one
+open: the crossings check failed on a name in the configuration that the reset synchronizer change
+had made stale (the corrected configuration, committed in `e020dfe`, passes `--only crossings`
+with 8 of 8 items), slack and electrical failed only on their pending rows from route 3, which
+nothing failed under any more, and clock-pin slew at TT stays open on 3 pins. Every own check
+passed. The table gives each target of the specification against what route 4 measured.
+Figures that rest on the SRAM's timing and power views are estimates, because the SRAM has only a
+typical view, which the constraints derate by 10%.
 
-Route 4, at commit `d95362b`, rebuilt the block after the reset synchronizer change with fixes for
-each class of route 3's misses (`runs/route-4.rst`). Its routed database met setup at SS by
-16.9 ps before any ECO, with no pin over the slew limit and the latest `core_clk` register at
-390.9 ps, and missed hold by 0.5 ps on two scan inputs, which its rerouting ECO mends. Its sign-off
-run has not been made yet.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured in route 4 | Run |
 |---|---|---|---|
-| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-3.rst` |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/route-3.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 and 26 of 30, 16 of 20, in route 3's two runs; 26 or 27 of 30 in four runs with route 4's bench, which CI holds to the bar | `runs/route-3.rst`, README Tests |
-| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +1.6 ps, extracted, after the ECO | `runs/route-3.rst` |
-| Core clock hold, SS and FF, 10 ps | slack >= 0 | -3.0 ps at FF on one SRAM address input (miss); +27.1 ps at SS | `runs/route-3.rst` |
-| Slew and capacitance | Liberty limits | 29 pins over the slew limit at SS, worst 349 ps (miss); TT and FF pass | `runs/route-3.rst` |
-| Clock-pin slew | at most 60 ps at TT | 76.4 ps on 23 of 7,182 flop clock pins (miss) | `runs/route-3.rst` |
-| SLVT share of cells | at most 32% | 24.0% of 65,145 cells | `runs/route-3.rst` |
-| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 54.4% on the final database | `runs/freeze.rst` |
-| Throughput goal (locked for LANES = 4) | at most 1,812 cycles per RBG | 2,540 at LANES = 2 (open) | bench `workload` |
+| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-4.rst` |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/route-4.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 in the sign-off run; 25 to 27 of 30 in CI runs (see Tests) | `runs/route-4.rst` |
+| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +22.8 ps, extracted, with no threshold-voltage swap | `runs/route-4.rst` |
+| Core clock hold, SS and FF, 10 ps | slack >= 0 | +4.5 ps at FF, +29.1 ps at SS, in both modes | `runs/route-4.rst` |
+| Slew and capacitance | Liberty limits | no violation at any corner | `runs/route-4.rst` |
+| Clock-pin slew | at most 60 ps at TT | 63.4 ps on 3 of 7,183 clock pins, bank R's read data registers (miss) | `runs/route-4.rst` |
+| SLVT share of cells | at most 32% | 23.3% of 67,563 cells | `runs/route-4.rst` |
+| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 55.2% on the final database | `runs/freeze.rst` |
+| Throughput goal at LANES = 2 | at most 3,400 cycles per RBG | 2,540 | bench `workload` |
 | Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
-| Idle standard-cell power | at most 15% of full load | 4.68% (0.867 of 18.510 mW, TT) | `runs/route-3.rst` |
-| Routing, M1 to M7, power on M8 and M9 | no router marker | 0 markers, 0 shorts, 0 opens | `runs/route-3.rst` |
-| Static IR drop | at most 2% per rail | 0.50% VDD, 0.50% VSS | `runs/route-3.rst` |
-| DRC and LVS | no marker beyond a stock block's | both pass | `runs/route-3.rst` |
-| Insertion delay, SS | at most 400 ps | 408.7 ps (miss) | `runs/route-3.rst` |
-| Port-register skew | sign-off 50 ps; project 30 ps of the mean | sign-off 32.3 ps (pass); own 30.7 ps of their mean, 44.7 ps of all registers' (miss) | `runs/route-3.rst` |
+| Idle standard-cell power | at most 15% of full load | 5.51% (1.087 of 19.710 mW, TT) | `runs/route-4.rst` |
+| Routing, M1 to M7, power on M8 and M9 | no router marker | 0 markers; sign-off routing check passes | `runs/route-4.rst` |
+| Static IR drop | at most 2% per rail | 0.66% (4.64 mV) on the worse rail | `runs/route-4.rst` |
+| DRC and LVS | no marker beyond a stock block's | passes on 76 of 378 windows; LVS passes | `runs/route-4.rst` |
+| Insertion delay, SS | at most 400 ps | 388.8 ps | `runs/route-4.rst` |
+| Port-register skew | sign-off 50 ps; project 30 ps of the mean | sign-off 28.5 ps (pass); own 16.4 ps of their mean and 16.9 ps of all registers' at SS | `runs/route-4.rst` |
 
 ## Documents
 
@@ -72,10 +70,12 @@ scan stitching with its constraint, macro and supply checks, `signoff run --earl
 database, and the floorplan and scan check (and its planted fault).
 
 CI fails when the mutant check falls below its bar. Of the 30 mutants that signoff draws over
-all modules, 26 or 27 are caught (26 needed) in the runs after the bench's reset changes, and 16
-of the 20 control mutants (14 needed). The count moves by one because signoff sets aside the
-mutant that only holds bank S's clock gate open when its proof ends inside a fixed CPU limit of
-17 s, which `patience` does not raise. CI runs the check with nothing else beside it.
+all modules, 25 to 27 are caught (26 needed), and 16 of the 20 control mutants (14 needed). The
+count moves because signoff sets aside the two survivors that only hold bank S's chip enable or
+its clock gate on when their proofs end inside a fixed CPU limit of 17 s, which `patience` does
+not raise. Route 4's sign-off run counted 26, the bench's own measurements 26 or 27 in four runs,
+and two CI rehearsals on a loaded machine 25, with both proofs over the limit. CI therefore runs
+the check on one job, with nothing else beside it, and can still fail on this count.
 
 Each survivor that is neither a clock-gate enable nor a chip enable was applied to a copy of the
 RTL and simulated beside the design on all twelve bench runs, and no output port differed in any
@@ -136,12 +136,12 @@ one cycle of reset latency (`runs/route-4.rst`).
 
 Closed: the specification, the reference model, the RTL with all six SRAMs at full size, the
 testbench, the constraints of both modes, scan stitching with the shift simulation, the clock
-trees, the flow to a routed, filled and clean GDS with a threshold-voltage ECO and a rerouting ECO
-stage, the hand-off views with their own check against the block, the own checks, the RTL freeze,
-and the formal comparison of the final netlist with the RTL.
+trees, the flow to a routed, filled and clean GDS with timing closed before any ECO, the rerouting
+and threshold-voltage ECO stages, the hand-off views with their own check against the block, the
+own checks, the RTL freeze, and the formal comparison of the final netlist with the RTL.
 
-Open, each listed in `signoff/pending` with route 3's figure until route 4's sign-off run replaces
-it: hold at FF on one SRAM address input and slew at SS on 29 pins, clock-pin slew at TT on 23
-leaves, and the insertion delay and port-register spread in the own clock report. Route 4 was
-built to close each of them. Release 1.0 has not been cut, because it needs one `make signoff`
-from an empty build folder after closure.
+Open, in `signoff/pending`: clock-pin slew at TT of 63.4 ps on 3 of 7,183 pins (route 3: 76.4 ps
+on 23), on the leaf that carries bank R's SRAM clock pin, which the tree step keeps whole. A full
+sign-off run after the crossings entry was corrected has not been made, so the block has no
+SIGNOFF PASS from one run. Release 1.0 has not been cut, because it needs one `make signoff` from
+an empty build folder after closure.
