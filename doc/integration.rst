@@ -7,9 +7,9 @@ domain on ``apb_pclk`` (100 MHz, asynchronous to the core), nine scan chains and
 mesh up to M9. You place it as one macro, connect its two streams, its APB slave, its clocks,
 resets and scan ports and its two supplies, and time it at the top with its timing models.
 
-The figures in the tables below come from route 3, and each table names the run that gave them.
-Route 4 rebuilt the block, and the views under ``views/`` are route 4's. Where route 4 has
-measured a figure that matters at the top, it is given beside route 3's in the text. Neither run
+Each table below names the run that gave its figures. Route 4 rebuilt the block, and the views
+under ``views/`` are route 4's. The clock and port hold tables are route 4's; the others still
+carry route 3's figures. Neither run
 is signed off. Where an open item touches the top, it is given below.
 
 Views
@@ -139,7 +139,7 @@ budgets count from the mean clock arrival at the block's registers, which includ
 cell that the constraints put on the clock port (BUFx4 on ``core_clk``, BUFx2 on ``apb_pclk``)
 and the 5% OCV of sign-off.
 
-.. list-table:: Clock arrival at the block's registers (route 3, ps)
+.. list-table:: Clock arrival at the block's registers (route 4, ps)
    :header-rows: 1
 
    * - Clock
@@ -147,21 +147,20 @@ and the 5% OCV of sign-off.
      - Insertion at FF, nominal, min to max
      - Mean arrival at SS, TT, FF
    * - ``core_clk``
-     - 274.4 to 378.9
-     - 183.4 to 261.6
-     - 343.4, 269.9, 229.4
+     - 234.6 to 359.7
+     - 166.9 to 274.9
+     - 301.0, 242.0, 212.6
    * - ``apb_pclk``
-     - 95.7 to 113.7
-     - 63.8 to 71.7
-     - 130.8, 97.3, 78.9
+     - 88.6 to 97.9
+     - 59.3 to 66.3
+     - 122.0, 91.6, 76.1
 
 The insertion delays are the rising-edge values of the models' clock tree paths, which
 ``make view-check`` finds equal to the block's own register clock pins. The mean arrivals are
-those of route 3's sign-off run. The specification holds the latest ``core_clk`` register arrival
+those of route 4's sign-off run. The specification holds the latest ``core_clk`` register arrival
 at SS to 400 ps, so that you can balance the block with a short trunk. Route 3 misses it at
 408.7 ps, with the port driver and OCV, and route 4 meets it at 388.8 ps (``make clock-check``).
-Route 4's timing models carry a ``core_clk`` insertion delay of 234.6 to 359.7 ps at SS on the
-rising edge.
+
 
 The block was closed to these port budgets, with 30 ps of setup and 10 ps of hold uncertainty on
 both clocks:
@@ -188,7 +187,7 @@ much earlier than that mean your data may change. For an output, it is how much 
 mean the output changes at the earliest, which your capture register's hold time and clock skew
 may use. The earliest clock-to-output is nominal and counts from the clock edge at the port.
 
-.. list-table:: Hold at the ports (route 3, ``make view-check``, ps)
+.. list-table:: Hold at the ports (route 4, ``make view-check``, ps)
    :header-rows: 1
 
    * - Ports
@@ -197,58 +196,59 @@ may use. The earliest clock-to-output is nominal and counts from the clock edge 
      - Earliest clock-to-output at SS
      - Earliest clock-to-output at FF
    * - residual stream inputs
-     - 88.8
-     - 27.7
+     - 84.1
+     - 31.1
      -
      -
    * - ``s_axis_tready``
-     - 126.1
-     - 56.3
-     - 472.3
-     - 291.7
+     - 99.2
+     - 36.4
+     - 399.1
+     - 252.2
    * - ``m_axis_tready``
-     - 57.2
-     - 18.4
+     - 73.4
+     - 21.3
      -
      -
    * - whitening stream outputs
-     - 84.5
-     - 36.8
-     - 428.5
-     - 271.2
+     - 113.3
+     - 52.8
+     - 414.0
+     - 269.6
    * - APB inputs
-     - 31.1
-     - 9.3
+     - 32.3
+     - 8.1
      -
      -
    * - APB outputs
-     - 96.9
-     - 46.2
-     - 220.0
-     - 127.5
+     - 97.2
+     - 45.7
+     - 203.0
+     - 119.6
    * - ``scan_in[7:0]``
-     - 33.7
-     - 8.3
+     - 53.4
+     - 26.7
      -
      -
    * - ``scan_out[7:0]``
-     - 110.1
-     - 52.9
-     - 455.5
-     - 288.1
+     - 144.7
+     - 71.2
+     - 447.1
+     - 288.9
    * - ``scan_in[8]``
-     - 85.8
-     - 57.9
+     - 78.3
+     - 38.8
      -
      -
    * - ``scan_out[8]``
-     - 205.9
-     - 109.6
-     - 334.7
-     - 194.2
+     - 229.1
+     - 123.5
+     - 341.8
+     - 201.6
 
-The output figures at FF and SS equal the output hold slack of route 3's sign-off run (36.8 ps
-and 84.5 ps on ``m_axis_tdata``).
+On route 3 the output figures of this check equalled the output hold slack of that route's
+sign-off run (36.8 ps and 84.5 ps on ``m_axis_tdata``). Route 4's were not compared with its
+sign-off run.
 
 Resets
 ------
