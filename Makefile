@@ -106,7 +106,9 @@ route-estimate: $(RESULTS)/3_3_detail_place.odb
 # ------------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS
 
-ROUTE_THREADS ?= 10
+# The router's result depends on its thread count, which is pinned here. At
+# 10 threads route 4's routing peaked at 28 GB; two routers at once do not fit.
+ROUTE_THREADS ?= 14
 # The router's own limit. It stops earlier once no marker is left.
 export DETAIL_ROUTE_ITERATIONS ?= 64
 ROUTER := /usr/bin/time -f 'elapsed %e s, peak %M kB' openroad -no_init -threads $(ROUTE_THREADS) -exit

@@ -41,7 +41,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
     -repair_clock_nets
 
-# Hang each SRAM clock pin on the register leaf of its own clock that is
+# Find for each SRAM clock pin the register leaf of its own clock that is
 # driven nearest to the pin
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -95,8 +95,40 @@ foreach {inst root} $sram_clocks {
     if {$best eq ""} {
         error "no register leaf for [$inst getName]/clk"
     }
-    $pin connect $best
-    puts [format "cts: [$inst getName]/clk on [$best getName], driver %.1f um away" [expr {$best_distance / 1000.0}]]
+    # Drive the pin from a buffer of its own beside the leaf's buffer, on the
+    # net that feeds that buffer. Route 4 hung the pin on the leaf itself, and
+    # its 40 um branch gave bank R's read registers on that leaf 63.4 ps
+    # edges at TT, against the specification's 60.
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    if {$leaf_buffer eq ""} {
+        error "no buffer drives [$best getName]"
+    }
+    set parent ""
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set parent [$iterm getNet]
+        }
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+        error "no net feeds [$leaf_buffer getName]"
+    }
+    set name [string map {/ _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$leaf_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: [$inst getName]/clk on its own buffer beside [$leaf_buffer getName], %.1f um away" \
+        [expr {$best_distance / 1000.0}]]
 }
 
 # Read the constraints again with the clocks propagated
@@ -112,7 +144,7 @@ estimate_parasitics -placement
 # 85 ps at SS here. A split adds a buffer stage, so it is undone where the
 # leaf's latest sink then arrives later than before and later than the
 # insertion budget, unless the leaf's clock path holds a delay buffer, which
-# the step below takes off. Leaves with an SRAM clock pin stay whole, since a
+# the step below takes off. An SRAM's own clock net stays whole, since a
 # split there delays the SRAM by 40 ps.
 proc clock_path_cells {pin} {
     set cells {}
