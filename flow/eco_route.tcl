@@ -43,8 +43,34 @@ foreach pin $hold_pins {
         incr hold_misses
     }
 }
-puts "eco: [sta::max_slew_violation_count] pins over the slew limit, $slew_misses drivers more than 20 ps over it, $hold_misses inputs missing hold"
-if {$slew_misses == 0 && $hold_misses == 0} {
+
+# Find the register leaves whose extracted edge at SS is over 55 ps. The
+# specification's 60 ps holds at TT, where a leaf's edge is only a few ps
+# faster, since its wire sets it. Route 5's placement estimates put
+# clknet_leaf_16_u_sequencer/seq_clk at 46.1 ps and its routed wire gave 73.5.
+set leaf_slew_limit 55.0
+set leaves [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set slow_leaves {}
+dict for {name pins} $leaves {
+    set slowest 0.0
+    set macro 0
+    foreach pin $pins {
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
+            set macro 1
+        }
+    }
+    if {$slowest > $leaf_slew_limit && !$macro && [llength $pins] > 1} {
+        lappend slow_leaves $name
+        puts [format "eco: leaf %s, %d sinks, %.1f ps" $name [llength $pins] $slowest]
+    }
+}
+
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit, $slew_misses drivers more than 20 ps over it, $hold_misses inputs missing hold, [llength $slow_leaves] slow clock leaves"
+if {$slew_misses == 0 && $hold_misses == 0 && [llength $slow_leaves] == 0} {
     save_stage build/flow/results/5_3_eco_route.odb
     exit
 }
@@ -56,6 +82,57 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Split each slow leaf in two along the longer side of its sinks' box. The
+# second half gets a copy of the leaf's buffer, fed from the same net, so no
+# register gains a buffer stage, and each buffer moves to its half's centre.
+set dbu [$block getDbUnitsPerMicron]
+set clones 0
+foreach name $slow_leaves {
+    set pins [dict get $leaves $name]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend sinks [list $x $y [sta::sta_to_db_pin $pin]]
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set middle [expr {([llength $sinks] + 1) / 2}]
+
+    set net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set clone [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_eco_$clones]
+    set clone_net [odb::dbNet_create $block clknet_eco_$clones]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $parent
+    [$clone findITerm Y] connect $clone_net
+    foreach sink [lrange $sinks $middle end] {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+
+    # Centre each buffer on its half
+    foreach buffer [list $leaf_buffer $clone] half [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $half {
+            set sum_x [expr {$sum_x + [lindex $sink 0]}]
+            set sum_y [expr {$sum_y + [lindex $sink 1]}]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts [format "eco: %s split, %d sinks stay on %s, %d move to clkbuf_eco_%d" $name $middle \
+        [$leaf_buffer getName] [expr {[llength $sinks] - $middle}] $clones]
+    incr clones
+}
 
 # Buffer the drivers over the slew limit. The margin covers the change of the
 # extracted wires after they are routed again.
