@@ -107,3 +107,21 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers after pass 5; DRC passes
      - 9,041
      - ``route-4.rst``
+   * - route 5, own SRAM clock buffers, 15 ps hold margin
+     - detailed routing (+16.4 ps setup, +5.2 ps hold before any ECO; clock-pin slew 70.4 ps at TT on 11 pins)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers after pass 5
+     - 9,137
+     - ``route-5.rst``
+   * - route 5, rerouting ECO (3 clock leaves split, 8 hold buffers, full reroute)
+     - GDS and full sign-off run, SIGNOFF PASS
+     - +20.5 (extracted, no VT swap)
+     - 0
+     - +5.3 (FF, both modes)
+     - 0
+     - 0 router markers after pass 6; DRC passes
+     - 9,139
+     - ``route-5.rst``
