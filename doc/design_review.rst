@@ -164,9 +164,8 @@ The routed database of route 3 and its sign-off run were read against the requir
        ``reset`` scheme, whose structure sign-off verifies.
      - sign-off ``crossings``; bench ``reset_traffic`` (with eleven minimum-length resets during
        iterations), ``reset_idle`` and ``status_reset``
-     - bench passes 16 of 16 items; in route 4's sign-off run the core reset passed under the
-       ``reset`` scheme, and the crossings check passed 8 of 8 items once the APB reset entry
-       was renamed (``runs/route-4.rst``)
+     - bench passes 16 of 16 items; the crossings check passed 8 of 8 items, the core reset
+       among them under the ``reset`` scheme, in route 5's sign-off run (``runs/route-5.rst``)
    * - LR-2
      - Setup at SS met only after threshold-voltage swaps on the routed database (-32.2 ps
        before them). The worst path drove a 134 um wire from an AO22x1 into a bank R address
@@ -175,8 +174,9 @@ The routed database of route 3 and its sign-off run were read against the requir
      - SRAM input registers are moved next to their logic after global placement; wire
        capacitance estimates are raised by 12% to match extraction; slew repair at global route
        keeps a 20% margin.
-     - extracted setup of the routed database before any ECO (``runs/route-4.rst``)
-     - passes: +16.9 ps at SS on route 4's routed database before any ECO, +22.8 ps signed off
+     - extracted setup of the routed database before any ECO (``runs/route-4.rst``,
+       ``runs/route-5.rst``)
+     - passes: +16.4 ps at SS on route 5's routed database before any ECO, +20.5 ps signed off
        with no threshold-voltage swap
    * - LR-3
      - The mutant check was not binding in CI, because its count moved between 25 and 27 of 30
@@ -186,8 +186,8 @@ The routed database of route 3 and its sign-off run were read against the requir
        was simulated beside the design on every bench run; the README gives the reason no port
        shows it.
      - CI (``make ci``)
-     - CI fails below the bar; 25 to 27 of 30 measured, so CI can still fail when two set-aside
-       proofs both run over their CPU limit (README, Tests)
+     - CI fails below the bar; 25 to 27 of 30 measured (27 in route 5's sign-off run), so CI can
+       still fail when two set-aside proofs both run over their CPU limit (README, Tests)
    * - LR-4
      - The README's figures did not name the commit they came from.
      - low

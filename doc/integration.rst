@@ -7,10 +7,8 @@ domain on ``apb_pclk`` (100 MHz, asynchronous to the core), nine scan chains and
 mesh up to M9. You place it as one macro, connect its two streams, its APB slave, its clocks,
 resets and scan ports and its two supplies, and time it at the top with its timing models.
 
-Each table below names the run that gave its figures. Route 4 rebuilt the block, and the views
-under ``views/`` are route 4's. The clock and port hold tables are route 4's; the others still
-carry route 3's figures. Neither run
-is signed off. Where an open item touches the top, it is given below.
+Each table below names the run that gave its figures. Route 5 rebuilt the block, and the views
+under ``views/`` are route 5's. Where an open item touches the top, it is given below.
 
 Views
 -----
@@ -68,21 +66,21 @@ Two limits of the models matter at the top:
 each session. Setup, hold and insertion delay must agree within 0.5 ps and clock-to-output within
 5 ps.
 
-.. list-table:: Models against the block (route 3, largest difference over all ports, ps)
+.. list-table:: Models against the block (route 5, largest difference over all ports, ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - setup and hold arcs
-     - 0.003
-     - 0.003
+     - 0.00
+     - 0.00
    * - clock insertion delay
      - 0.00
      - 0.00
    * - clock-to-output, model early by
-     - 3.84
-     - 2.31
+     - 3.79
+     - 2.39
 
 Pins
 ----
@@ -90,7 +88,7 @@ Pins
 Signal pins are 0.024 by 0.084 um and are placed four tracks (0.192 um) apart, grouped by
 interface in the order below. Coordinates are pin centres from the lower-left corner of the block.
 
-.. list-table:: Pin map (route 3)
+.. list-table:: Pin map (route 5)
    :header-rows: 1
 
    * - Interface
@@ -139,7 +137,7 @@ budgets count from the mean clock arrival at the block's registers, which includ
 cell that the constraints put on the clock port (BUFx4 on ``core_clk``, BUFx2 on ``apb_pclk``)
 and the 5% OCV of sign-off.
 
-.. list-table:: Clock arrival at the block's registers (route 4, ps)
+.. list-table:: Clock arrival at the block's registers (route 5, ps)
    :header-rows: 1
 
    * - Clock
@@ -147,19 +145,19 @@ and the 5% OCV of sign-off.
      - Insertion at FF, nominal, min to max
      - Mean arrival at SS, TT, FF
    * - ``core_clk``
-     - 234.6 to 359.7
-     - 166.9 to 274.9
-     - 301.0, 242.0, 212.6
+     - 238.7 to 345.5
+     - 170.6 to 255.9
+     - 307.0, 246.7, 216.6
    * - ``apb_pclk``
-     - 88.6 to 97.9
-     - 59.3 to 66.3
-     - 122.0, 91.6, 76.1
+     - 88.5 to 98.0
+     - 59.3 to 66.4
+     - 122.3, 91.9, 76.2
 
 The insertion delays are the rising-edge values of the models' clock tree paths, which
 ``make view-check`` finds equal to the block's own register clock pins. The mean arrivals are
-those of route 4's sign-off run. The specification holds the latest ``core_clk`` register arrival
-at SS to 400 ps, so that you can balance the block with a short trunk. Route 3 misses it at
-408.7 ps, with the port driver and OCV, and route 4 meets it at 388.8 ps (``make clock-check``).
+those of route 5's sign-off run. The specification holds the latest ``core_clk`` register arrival
+at SS to 400 ps, with the port driver and OCV, so that you can balance the block with a short
+trunk. Route 5 meets it at 373.9 ps (``make clock-check``).
 
 
 The block was closed to these port budgets, with 30 ps of setup and 10 ps of hold uncertainty on
@@ -187,7 +185,7 @@ much earlier than that mean your data may change. For an output, it is how much 
 mean the output changes at the earliest, which your capture register's hold time and clock skew
 may use. The earliest clock-to-output is nominal and counts from the clock edge at the port.
 
-.. list-table:: Hold at the ports (route 4, ``make view-check``, ps)
+.. list-table:: Hold at the ports (route 5, ``make view-check``, ps)
    :header-rows: 1
 
    * - Ports
@@ -196,58 +194,60 @@ may use. The earliest clock-to-output is nominal and counts from the clock edge 
      - Earliest clock-to-output at SS
      - Earliest clock-to-output at FF
    * - residual stream inputs
-     - 84.1
-     - 31.1
+     - 92.7
+     - 33.7
      -
      -
    * - ``s_axis_tready``
-     - 99.2
-     - 36.4
-     - 399.1
-     - 252.2
+     - 114.1
+     - 46.6
+     - 420.5
+     - 266.4
    * - ``m_axis_tready``
-     - 73.4
-     - 21.3
+     - 68.3
+     - 15.5
      -
      -
    * - whitening stream outputs
-     - 113.3
-     - 52.8
-     - 414.0
-     - 269.6
+     - 114.2
+     - 55.9
+     - 420.5
+     - 276.3
    * - APB inputs
-     - 32.3
-     - 8.1
+     - 40.1
+     - 14.2
      -
      -
    * - APB outputs
-     - 97.2
-     - 45.7
-     - 203.0
-     - 119.6
+     - 94.5
+     - 44.3
+     - 200.0
+     - 118.2
    * - ``scan_in[7:0]``
-     - 53.4
-     - 26.7
+     - 12.4
+     - 3.4
      -
      -
    * - ``scan_out[7:0]``
-     - 144.7
-     - 71.2
-     - 447.1
-     - 288.9
+     - 144.5
+     - 73.4
+     - 452.4
+     - 294.6
    * - ``scan_in[8]``
-     - 78.3
-     - 38.8
+     - 78.9
+     - 39.4
      -
      -
    * - ``scan_out[8]``
-     - 229.1
-     - 123.5
-     - 341.8
-     - 201.6
+     - 207.7
+     - 107.8
+     - 319.2
+     - 185.0
 
-On route 3 the output figures of this check equalled the output hold slack of that route's
-sign-off run (36.8 ps and 84.5 ps on ``m_axis_tdata``). Route 4's were not compared with its
+The scan inputs of chains 0 to 7 leave only 3.4 ps at FF in route 5 (26.7 ps in route 4), so
+drive them from a scan source whose data changes no earlier than the mean clock arrival at the
+block. On route 3 the output figures of this check equalled the output hold slack of that route's
+sign-off run (36.8 ps and 84.5 ps on ``m_axis_tdata``). Route 5's were not compared with its
 sign-off run.
 
 Resets
@@ -290,18 +290,18 @@ Scan
 The block has nine scan chains. Each starts at ``scan_in[k]`` and ends at ``scan_out[k]`` on the
 south edge.
 
-.. list-table:: Scan chains (route 3)
+.. list-table:: Scan chains (route 5)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops
      - Output
-   * - 0 and 4
+   * - 0
      - ``core_clk``
-     - 887 each
+     - 887
      - inverted
-   * - 1, 2, 3, 5, 6 and 7
+   * - 1 to 7
      - ``core_clk``
      - 888 each
      - as shifted in
@@ -338,18 +338,18 @@ VDD      9.4, 29.4, 49.4, and so on every 20 um to 189.4      10
 The static IR drop limit of 2% applies to each rail over all levels, and the drops of the levels
 add. The block uses part of it and leaves the rest to the top.
 
-.. list-table:: Static IR drop (route 3 sign-off run, ideal supplies at the M9 straps, 3 mW for each SRAM)
+.. list-table:: Static IR drop (route 5 sign-off run, ideal supplies at the M9 straps, 3 mW for each SRAM)
    :header-rows: 1
 
    * - Rail
      - Block's own drop
      - Left for the top
    * - VDD
-     - 0.50% (3.51 mV)
-     - 1.50%
+     - 0.64% (4.47 mV)
+     - 1.36%
    * - VSS
-     - 0.50% (3.48 mV)
-     - 1.50%
+     - 0.66% (4.60 mV)
+     - 1.34%
 
 Power
 -----
@@ -357,26 +357,26 @@ Power
 Power is measured on the testbench's sustained workload, over its load window, at TT. The flow
 reports no power at SS or FF.
 
-.. list-table:: Power (route 3)
+.. list-table:: Power (route 5)
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
    * - total on the sustained workload, TT
-     - 40.39 mW
-     - route 3 sign-off run
+     - 41.66 mW
+     - route 5 sign-off run
    * - of which the six SRAMs
-     - 21.82 mW (54%)
-     - route 3 sign-off run
+     - 21.83 mW (52%)
+     - route 5 sign-off run
    * - standard cells on the sustained workload, TT
-     - 18.510 mW
-     - route 3 idle-power check
+     - 19.810 mW
+     - route 5 idle-power check
    * - standard cells at idle, TT
-     - 0.867 mW (4.68% of the workload)
-     - route 3 idle-power check
+     - 1.117 mW (5.64% of the workload)
+     - route 5 idle-power check
    * - eight copies on the sustained workload, TT
-     - 323.1 mW
+     - 333.3 mW
      - eight times the total above
 
 Idle means ``s_axis_tvalid`` low and the APB quiet, with no RBG pending.

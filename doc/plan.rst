@@ -465,10 +465,17 @@ the tree. Then the delay buffer nearest the latest register on its clock path is
 a time, until that path has none, because the builder balances the gated branches on its own delay
 model and pads some of them past the deepest one.
 
-The SRAM clock pins are taken off their nets before the tree is built and are then connected to
-the register leaf of the same gated clock whose driver is nearest to the pin. Left on their nets,
-the SRAMs would get a macro tree of their own and be clocked well ahead of the registers that
-capture their read data and drive their inputs.
+The SRAM clock pins are taken off their nets before the tree is built. Each is then driven by a
+BUFx16f of its own, placed beside the buffer of the register leaf of the same gated clock that is
+driven nearest to the pin and fed from the same net, so the SRAM is clocked at the depth of the
+registers that capture its read data and drive its inputs. Left on their nets, the SRAMs would get
+a macro tree of their own and be clocked well ahead of those registers. Hung on the leaf itself,
+the pin's long branch slows the leaf's registers.
+
+The placement estimate does not bound every routed leaf. After detailed routing, the rerouting
+ECO stage splits each register leaf whose extracted edge at SS exceeds 55 ps in two halves, the
+second driven by a copy of the leaf's buffer fed from the same net, so no register gains a buffer
+stage.
 
 The latest register clock arrival of ``core_clk`` at SS must stay at or below 400 ps, 40% of the
 period, so that the top can balance the block against its own registers with a short trunk. The
@@ -487,8 +494,10 @@ Every stage estimates signal wires with the platform's per-layer resistance and 
 capacitance, the median ratio of extracted to estimated capacitance on the nets of over 5 fF of an
 earlier routed database. On global-route parasitics, slew and capacitance are repaired with a
 margin of 20% and setup with a margin of 20 ps, then hold. The design is then routed globally
-again and the three repairs are repeated on the new routes until slew passes, setup keeps 10 ps
-and hold passes, because each round's legalization and rerouting moves wires.
+again and the three repairs are repeated on the new routes, with a hold margin of 15 ps, until
+slew passes, setup keeps 10 ps and every input keeps 12 ps of hold, because each round's
+legalization and rerouting moves wires and detailed routing took up to 8.4 ps of hold from inputs
+repaired to 8 ps. In these rounds the SRAM's hold time is raised by 36%, which keeps its 83 ps.
 
 Floorplan
 ---------

@@ -8,38 +8,36 @@ ASAP7 block, `nice`, clocked at 1.0 GHz, with six 64x256 SRAMs. Residuals arrive
 AXI4-Stream on the west edge, whitening matrices leave on a 256-bit AXI4-Stream on the east edge,
 and an APB3 slave on the north edge holds the configuration.
 
-![Routed and filled layout of route 4: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-4.png)
+![Routed and filled layout of route 5: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-5.png)
 
-The design is not signed off yet. Route 4, at commit `d95362b` with the ECO trigger of `2298a91`,
-took it from RTL through detailed routing, a rerouting ECO and a complete sign-off run in both
-modes (`runs/route-4.rst`). The run's verdict was SIGNOFF FAIL, with 25 checks passed and one
-open: the crossings check failed on a name in the configuration that the reset synchronizer change
-had made stale (the corrected configuration, committed in `e020dfe`, passes `--only crossings`
-with 8 of 8 items), slack and electrical failed only on their pending rows from route 3, which
-nothing failed under any more, and clock-pin slew at TT stays open on 3 pins. Every own check
-passed. The table gives each target of the specification against what route 4 measured.
-Figures that rest on the SRAM's timing and power views are estimates, because the SRAM has only a
-typical view, which the constraints derate by 10%.
+Route 5 signed the block off. It was rebuilt from RTL in an empty build folder at commit
+`2768fc1`, and its rerouting ECO stage, which splits slow clock leaves, was redone at commit
+`3804fb0`. The sign-off run on that database gave SIGNOFF PASS with 29 checks passed and nothing
+pending, and every own check passed (`runs/route-5.rst`). Release 1.0, which needs one
+`make signoff` from an empty build folder, has not been cut yet. The table gives each target of
+the specification against what route 5 measured, at commit `3804fb0`. Figures that rest on the
+SRAM's timing and power views are estimates, because the SRAM has only a typical view, which the
+constraints derate by 10%.
 
-| Target | Specification | Measured in route 4 | Run |
+| Target | Specification | Measured in route 5 | Run |
 |---|---|---|---|
-| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-4.rst` |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/route-4.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 in the sign-off run; 25 to 27 of 30 in CI runs (see Tests) | `runs/route-4.rst` |
-| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +22.8 ps, extracted, with no threshold-voltage swap | `runs/route-4.rst` |
-| Core clock hold, SS and FF, 10 ps | slack >= 0 | +4.5 ps at FF, +29.1 ps at SS, in both modes | `runs/route-4.rst` |
-| Slew and capacitance | Liberty limits | no violation at any corner | `runs/route-4.rst` |
-| Clock-pin slew | at most 60 ps at TT | 63.4 ps on 3 of 7,183 clock pins, bank R's read data registers (miss) | `runs/route-4.rst` |
-| SLVT share of cells | at most 32% | 23.3% of 67,563 cells | `runs/route-4.rst` |
-| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 55.2% on the final database | `runs/freeze.rst` |
-| Throughput goal at LANES = 2 | at most 3,400 cycles per RBG | 2,540 | bench `workload` |
+| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-5.rst` |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/route-5.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20 in the sign-off run; 25 to 27 of 30 in CI runs (see Tests) | `runs/route-5.rst` |
+| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +20.5 ps, extracted, with no threshold-voltage swap | `runs/route-5.rst` |
+| Core clock hold, SS and FF, 10 ps | slack >= 0 | +5.3 ps at FF, +16.6 ps at SS, in both modes | `runs/route-5.rst` |
+| Slew and capacitance | Liberty limits | no violation at any corner | `runs/route-5.rst` |
+| Clock-pin slew | at most 60 ps at TT | 46.8 ps, no pin over | `runs/route-5.rst` |
+| SLVT share of cells | at most 32% | 22.9% of 68,844 cells | `runs/route-5.rst` |
+| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 55.5% on the final database | `runs/freeze.rst` |
+| Throughput goal at LANES = 2 | at most 3,400 cycles per RBG | 2,540 | `runs/route-5.rst` |
 | Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
-| Idle standard-cell power | at most 15% of full load | 5.51% (1.087 of 19.710 mW, TT) | `runs/route-4.rst` |
-| Routing, M1 to M7, power on M8 and M9 | no router marker | 0 markers; sign-off routing check passes | `runs/route-4.rst` |
-| Static IR drop | at most 2% per rail | 0.66% (4.64 mV) on the worse rail | `runs/route-4.rst` |
-| DRC and LVS | no marker beyond a stock block's | passes on 76 of 378 windows; LVS passes | `runs/route-4.rst` |
-| Insertion delay, SS | at most 400 ps | 388.8 ps | `runs/route-4.rst` |
-| Port-register skew | sign-off 50 ps; project 30 ps of the mean | sign-off 28.5 ps (pass); own 16.4 ps of their mean and 16.9 ps of all registers' at SS | `runs/route-4.rst` |
+| Idle standard-cell power | at most 15% of full load | 5.64% (1.117 of 19.810 mW, TT) | `runs/route-5.rst` |
+| Routing, M1 to M7, power on M8 and M9 | no router marker | 0 markers; sign-off routing check passes | `runs/route-5.rst` |
+| Static IR drop | at most 2% per rail | 0.66% (4.60 mV) on VSS, 0.64% on VDD | `runs/route-5.rst` |
+| DRC and LVS | no marker beyond a stock block's | passes on 76 of 378 windows; LVS passes | `runs/route-5.rst` |
+| Insertion delay, SS | at most 400 ps | 373.9 ps | `runs/route-5.rst` |
+| Port-register skew | sign-off 50 ps; project 30 ps of the mean | sign-off 29.6 ps (pass); own 10.8 ps of their mean and 15.3 ps of all registers' at SS | `runs/route-5.rst` |
 
 ## Documents
 
@@ -73,8 +71,8 @@ CI fails when the mutant check falls below its bar. Of the 30 mutants that signo
 all modules, 25 to 27 are caught (26 needed), and 16 of the 20 control mutants (14 needed). The
 count moves because signoff sets aside the two survivors that only hold bank S's chip enable or
 its clock gate on when their proofs end inside a fixed CPU limit of 17 s, which `patience` does
-not raise. Route 4's sign-off run counted 26, the bench's own measurements 26 or 27 in four runs,
-and two CI rehearsals on a loaded machine 25, with both proofs over the limit. CI therefore runs
+not raise. Route 4's sign-off run counted 26 and route 5's 27, the bench's own measurements 26 or 27 in
+four runs, and two CI rehearsals on a loaded machine 25, with both proofs over the limit. CI therefore runs
 the check on one job, with nothing else beside it, and can still fail on this count.
 
 Each survivor that is neither a clock-gate enable nor a chip enable was applied to a copy of the
@@ -99,7 +97,7 @@ stage is redone when the content of its inputs changes, and saves its database i
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, detailed placement and its timing report |
 | `make cts` | clock trees with setup and hold repair at SS and FF |
-| `make route` | global routing with repair, repair repeated on new routes until it passes, detailed routing to no marker, and the rerouting ECO, which passes a clean database on |
+| `make route` | global routing with repair, repair repeated on new routes until it passes, detailed routing to no marker, and the rerouting ECO, which splits slow clock leaves, buffers the last hold and slew misses and routes again, or passes a clean database on |
 | `make gds` | fill and parasitics, the threshold-voltage ECO, the final database and netlist, the GDS and its picture |
 | `make views` | abstract LEF, timing models at SS and FF, netlist, the SDC of both modes and the SPEF in `build/flow/views` |
 | `make commit-views` | copies the abstract and both timing models to `views/`, which sign-off holds to the ones just built |
@@ -140,8 +138,9 @@ trees, the flow to a routed, filled and clean GDS with timing closed before any 
 and threshold-voltage ECO stages, the hand-off views with their own check against the block, the
 own checks, the RTL freeze, and the formal comparison of the final netlist with the RTL.
 
-Open, in `signoff/pending`: clock-pin slew at TT of 63.4 ps on 3 of 7,183 pins (route 3: 76.4 ps
-on 23), on the leaf that carries bank R's SRAM clock pin, which the tree step keeps whole. A full
-sign-off run after the crossings entry was corrected has not been made, so the block has no
-SIGNOFF PASS from one run. Release 1.0 has not been cut, because it needs one `make signoff` from
-an empty build folder after closure.
+Signed off: route 5 gave SIGNOFF PASS with nothing in `signoff/pending`, and every own check
+passed on the same database (`runs/route-5.rst`).
+
+Open: release 1.0, which needs one `make signoff` from an empty build folder on a commit whose
+`views/` it rebuilds exactly. Route 5's sign-off run was made on a build that redid only the
+stages from the rerouting ECO on after its last flow change.
