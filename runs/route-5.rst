@@ -214,7 +214,12 @@ Not run or not checked
 
 The sign-off run's DRC covered 76 of the die's 378 windows. The run was made on a build that was
 brought from commit ``2768fc1`` to ``3804fb0`` by redoing the stages from the rerouting ECO on,
-and not from one ``make signoff`` in an empty build folder, so it is not release 1.0. The SRAM
+and not from one ``make signoff`` in an empty build folder, so it is not release 1.0.
+
+A second build, ``make gds views`` in a clean checkout of ``3804fb0`` with an empty build folder,
+took 112 minutes. It repeated every router pass count and every line of the ECO stage above, its
+abstract, timing models and netlist equalled route 5's byte for byte, and ``signoff run --only
+rebuilt`` on it passed 3 of 3 items. The sign-off run and the own checks were not repeated on it. The SRAM
 clock pins, which the clock-pin check does not count, saw 59.6 to 86.9 ps at TT on their own nets
 on the routed database before the ECO, which left those nets alone. Each pin loads 25 fF, and
 the SRAM's view allows 227 ps, but it is typical only. Why the router gave the

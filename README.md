@@ -143,4 +143,5 @@ passed on the same database (`runs/route-5.rst`).
 
 Open: release 1.0, which needs one `make signoff` from an empty build folder on a commit whose
 `views/` it rebuilds exactly. Route 5's sign-off run was made on a build that redid only the
-stages from the rerouting ECO on after its last flow change.
+stages from the rerouting ECO on after its last flow change. A second build of `3804fb0` from an
+empty folder rebuilt the committed views exactly in 112 minutes (`runs/route-5.rst`).
