@@ -8,7 +8,9 @@ mesh up to M9. You place it as one macro, connect its two streams, its APB slave
 resets and scan ports and its two supplies, and time it at the top with its timing models.
 
 Each table below names the run that gave its figures. Route 5 rebuilt the block, and the views
-under ``views/`` are route 5's. Where an open item touches the top, it is given below.
+under ``views/`` are route 5's. Release 1.0, built by one ``make signoff`` from an empty build
+folder, rebuilt the same views byte for byte and wrote the same sign-off figures to
+``runs/signoff.csv`` (``runs/release-1.0.rst``). Where an open item touches the top, it is given below.
 
 Views
 -----
@@ -246,7 +248,11 @@ may use. The earliest clock-to-output is nominal and counts from the clock edge 
 
 The scan inputs of chains 0 to 7 leave only 3.4 ps at FF in route 5 (26.7 ps in route 4), so
 drive them from a scan source whose data changes no earlier than the mean clock arrival at the
-block. On route 3 the output figures of this check equalled the output hold slack of that route's
+block. The 3.4 ps is set by ``scan_in[1]``: the first flop of chain 1,
+``u_re_buffer_1/ce_delayed``, sits on a leaf that the tree step split twice, and its clock
+arrives 35.9 ps after the mean of the port registers at FF, while the path from the port to its
+scan input takes 50.6 ps. The first flops of the other seven core chains keep 14.0 to 48.3 ps
+(release 1.0, ``runs/release-1.0.rst``). On route 3 the output figures of this check equalled the output hold slack of that route's
 sign-off run (36.8 ps and 84.5 ps on ``m_axis_tdata``). Route 5's were not compared with its
 sign-off run.
 

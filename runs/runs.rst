@@ -125,3 +125,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers after pass 6; DRC passes
      - 9,139
      - ``route-5.rst``
+   * - release 1.0, one ``make signoff`` of ``31720aa`` from an empty build folder
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +20.5 (extracted, no VT swap)
+     - 0
+     - +5.3 (FF, both modes)
+     - 0
+     - 0 router markers after pass 6; DRC passes
+     - 9,139
+     - ``release-1.0.rst``

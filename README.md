@@ -10,13 +10,14 @@ and an APB3 slave on the north edge holds the configuration.
 
 ![Routed and filled layout of route 5: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-5.png)
 
-Route 5 signed the block off. It was rebuilt from RTL in an empty build folder at commit
-`2768fc1`, and its rerouting ECO stage, which splits slow clock leaves, was redone at commit
-`3804fb0`. The sign-off run on that database gave SIGNOFF PASS with 29 checks passed and nothing
-pending, and every own check passed (`runs/route-5.rst`). Release 1.0, which needs one
-`make signoff` from an empty build folder, has not been cut yet. The table gives each target of
-the specification against what route 5 measured, at commit `3804fb0`. Figures that rest on the
-SRAM's timing and power views are estimates, because the SRAM has only a typical view, which the
+Release 1.0 is commit `31720aa`. One `make signoff` in a clean checkout of it, with an empty
+build folder, rebuilt the block from RTL in 85 minutes and gave SIGNOFF PASS with nothing
+pending, every own check passing, and then `signoff run signoff/nice.toml --release` passed too
+(`runs/release-1.0.rst`). The release repeated route 5 exactly: the same router passes, the same
+views byte for byte and the same sign-off figures. The table gives each target of the
+specification against what route 5 measured at commit `3804fb0`, the commit of route 5's last
+flow change, and release 1.0 measured the same at `31720aa`. Figures that rest on the SRAM's
+timing and power views are estimates, because the SRAM has only a typical view, which the
 constraints derate by 10%.
 
 | Target | Specification | Measured in route 5 | Run |
@@ -72,7 +73,8 @@ all modules, 25 to 27 are caught (26 needed), and 16 of the 20 control mutants (
 count moves because signoff sets aside the two survivors that only hold bank S's chip enable or
 its clock gate on when their proofs end inside a fixed CPU limit of 17 s, which `patience` does
 not raise. Route 4's sign-off run counted 26 and route 5's 27, the bench's own measurements 26 or 27 in
-four runs, and two CI rehearsals on a loaded machine 25, with both proofs over the limit. CI therefore runs
+four runs, two CI rehearsals on a loaded machine 25, with both proofs over the limit, and a CI rehearsal of
+`31720aa` 27, in 17.7 minutes beside the release build's first stages. CI therefore runs
 the check on one job, with nothing else beside it, and can still fail on this count.
 
 Each survivor that is neither a clock-gate enable nor a chip enable was applied to a copy of the
@@ -141,7 +143,12 @@ own checks, the RTL freeze, and the formal comparison of the final netlist with 
 Signed off: route 5 gave SIGNOFF PASS with nothing in `signoff/pending`, and every own check
 passed on the same database (`runs/route-5.rst`).
 
-Open: release 1.0, which needs one `make signoff` from an empty build folder on a commit whose
-`views/` it rebuilds exactly. Route 5's sign-off run was made on a build that redid only the
-stages from the rerouting ECO on after its last flow change. A second build of `3804fb0` from an
-empty folder rebuilt the committed views exactly in 112 minutes (`runs/route-5.rst`).
+Release 1.0: commit `31720aa`, built and judged by one `make signoff` from an empty build folder
+in 128.5 minutes (SIGNOFF PASS, own checks passed) and by `signoff run signoff/nice.toml
+--release` (SIGNOFF PASS, 30 passed) (`runs/release-1.0.rst`).
+
+Open: nothing in `signoff/pending`. Weaknesses that pass but are listed: the scan inputs of
+chains 0 to 7 leave 3.4 ps of hold at FF at their port budget without the port driver, set by a
+first scan flop on a twice-split clock leaf (`doc/integration.rst`); the mutant count in CI
+moves between 25 and 27 of 30 (see Tests); the sign-off DRC covers 76 of the die's 378 windows;
+and every SRAM figure is an estimate from typical-only views.
