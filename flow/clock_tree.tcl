@@ -41,6 +41,32 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
     -repair_clock_nets
 
+# Swap the leaf buffers, those that drive registers, to BUFx12f. It has the
+# input capacitance of BUFx16f and, up to about 50 fF, its delay at every
+# corner, for a quarter less internal power. The trunk keeps BUFx16f, which
+# drives long wires, where BUFx12f falls behind.
+set leaf_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set drives_registers 1
+        }
+    }
+    if {$drives_registers} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+        incr leaf_buffers
+    }
+}
+puts "cts: $leaf_buffers leaf buffers swapped to BUFx12f"
+
 # Find for each SRAM clock pin the register leaf of its own clock that is
 # driven nearest to the pin
 proc output_net {inst} {
@@ -116,6 +142,22 @@ foreach {inst root} $sram_clocks {
     }
     if {$parent eq "" || $parent eq "NULL"} {
         error "no net feeds [$leaf_buffer getName]"
+    }
+
+    # Hang the pin one tree stage higher where a buffer drives that net, so
+    # that the SRAM clock arrives about one stage earlier than its registers.
+    # The SRAM inputs have over 300 ps of setup room and its outputs 190 ps of
+    # hold, while a pin that clocks late needs a chain of hold buffers on
+    # each of its 264 inputs.
+    foreach iterm [$parent getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set parent [$input getNet]
+                }
+            }
+        }
     }
     set name [string map {/ _} [$inst getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_sram_$name]

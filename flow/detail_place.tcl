@@ -17,7 +17,10 @@ repair_tie_fanout $tie_cell/L
 set tie_cell TIEHIx1_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 repair_tie_fanout $tie_cell/H
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout with buffers of up to BUFx8. Left to
+# choose, repair put BUFx16f on 1,113 nets and BUFx24 on 50 for the same
+# placement timing, and 226 um2 more area.
+set_dont_use {BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}
 repair_design
 global_connect
 

@@ -8,13 +8,20 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 release_test_controls
-read_spef -corner ss build/flow/results/final.spef
-read_spef -corner ff build/flow/results/final.spef
+
+# Read the parasitics again after every batch of swaps, because a swap drops
+# the parasitics of the nets on the cell, which then time as bare pins
+proc read_parasitics {} {
+    read_spef -corner ss build/flow/results/final.spef
+    read_spef -corner ff build/flow/results/final.spef
+    sta::delays_invalid
+}
+read_parasitics
 
 # Swap cells between the LVT, RVT and SLVT flavors only. They share footprint
 # and pins, so the routed wires and the extracted parasitics stay valid. The
-# swaps go through odb, because repair_timing's swaps crash in the global
-# router's callback on a database without global routes.
+# swaps go through replace_cell, because repair_timing's swaps crash in the
+# global router's callback on a database without global routes.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swaps 0
@@ -28,11 +35,12 @@ proc swap_flavor {inst step} {
     if {$index < 0 || $index >= [llength $order]} {
         return 0
     }
-    set master [$::db findMaster $base[lindex $order $index]]
-    if {$master eq "NULL"} {
+    set lib_cells [get_lib_cells -quiet */$base[lindex $order $index]]
+    set instance [sta::find_instance [$inst getName]]
+    if {[llength $lib_cells] == 0 || $instance eq "NULL" || $instance eq ""} {
         return 0
     }
-    $inst swapMaster $master
+    replace_cell $instance [lindex $lib_cells 0]
     incr ::swaps
     return 1
 }
@@ -40,7 +48,7 @@ proc sequential {inst} {
     return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
 }
 proc pin_slack {inst pin_name} {
-    return [get_property [get_pins [$inst getName]/$pin_name] slack_max]
+    return [get_property [sta::find_pin [$inst getName]/$pin_name] slack_max]
 }
 proc path_instances {path} {
     set instances {}
@@ -53,6 +61,40 @@ proc path_instances {path} {
     }
     return $instances
 }
+
+# Find the clock network, which keeps its flavors, by walking up from every
+# register and SRAM clock pin through the drivers' clock inputs
+set clock_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {([regexp {^(SDF|DFF)} [$master getName]] && $pin_name eq "CLK") || ([$master isBlock] && $pin_name eq "clk")} {
+            lappend clock_nets [$iterm getNet]
+        }
+    }
+}
+set clock_cells [dict create]
+while {[llength $clock_nets] > 0} {
+    set net [lindex $clock_nets end]
+    set clock_nets [lreplace $clock_nets end end]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || [dict exists $clock_cells [$driver getName]]} {
+            continue
+        }
+        dict set clock_cells [$driver getName] 1
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                lappend clock_nets [$input getNet]
+            }
+        }
+    }
+}
+puts "eco: [dict size $clock_cells] cells in the clock network"
 
 # Speed up every gate on each failing setup path, one flavor at a time. Flops
 # stay, since a faster flop breaks hold on its other paths, such as the SRAM
@@ -69,11 +111,12 @@ for {set round 0} {$round < 4} {incr round} {
     }
     foreach group $groups {
         foreach inst $group {
-            if {![sequential $inst]} {
+            if {![sequential $inst] && ![dict exists $clock_cells [$inst getName]]} {
                 swap_flavor $inst 1
             }
         }
     }
+    read_parasitics
     puts "eco: setup round $round, [llength $paths] failing endpoints, $swaps swaps so far"
 }
 
@@ -85,13 +128,14 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
             if {[get_property $pin slew_max] > $slew_limit - 20.0} {
                 swap_flavor $inst 1
             }
         }
     }
 }
+read_parasitics
 puts "eco: slow drivers done, $swaps swaps so far"
 
 # Slow down one cell on each failing hold path, the one with the most setup
@@ -110,6 +154,9 @@ for {set round 0} {$round < 8} {incr round} {
         set best ""
         set best_slack 50.0
         foreach inst $group {
+            if {[dict exists $clock_cells [$inst getName]]} {
+                continue
+            }
             if {[sequential $inst]} {
                 # A launching flop may slow down while its own input has slack
                 if {$inst ne [lindex $group 0] || [[$inst getMaster] findMTerm D] eq "NULL"} {
@@ -136,11 +183,86 @@ for {set round 0} {$round < 8} {incr round} {
             swap_flavor $best -1
         }
     }
+    read_parasitics
     puts "eco: hold round $round, [llength $paths] failing endpoints, $swaps swaps so far"
 }
 
-# Time the result afresh, since swaps through odb leave stale arrivals
-sta::delays_invalid
+# Slow down cells with setup room, one flavor per round, with the SRAM checks
+# raised and setup held at the repair stage's floor. Every cell of a path
+# sees the path's slack before any of them moves, so each round swaps only
+# above a falling threshold, times the design again and takes back every
+# swap whose output, or a flop's own input, then lies under the setup or hold
+# floor. A slower flop has another hold time, and a slower gate a slower edge
+# at the flop it drives.
+derate_sram_checks
+set setup_floor 10.0
+set hold_floor 5.0
+foreach threshold {80.0 60.0 45.0 35.0 25.0} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $clock_cells [$inst getName]] || ![regexp {_(L|SL)$} [$master getName]]} {
+            continue
+        }
+
+        # A slower flop also needs the room at its own input, for its longer setup time
+        if {[sequential $inst]} {
+            if {![regexp {^(SDF|DFF)} [$master getName]] || [pin_slack $inst D] < $threshold} {
+                continue
+            }
+        }
+        set room 1
+        set outputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+                incr outputs
+                if {[get_property $pin slack_max] < $threshold || [get_property $pin slew_max] > $slew_limit - 60.0} {
+                    set room 0
+                }
+            }
+        }
+        if {$room && $outputs > 0} {
+            lappend candidates $inst
+        }
+    }
+
+    # Query every slack before the first swap, which makes the next query time the design again
+    set batch {}
+    foreach inst $candidates {
+        if {[swap_flavor $inst -1]} {
+            lappend batch $inst
+        }
+    }
+    read_parasitics
+    set short {}
+    foreach inst $batch {
+        set under 0
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {[$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal] || ([sequential $inst] && $pin_name in {D SI})} {
+                set pin [sta::find_pin [$inst getName]/$pin_name]
+                if {[get_property $pin slack_max] < $setup_floor || [get_property $pin slack_min] < $hold_floor} {
+                    set under 1
+                }
+            }
+        }
+        if {$under} {
+            lappend short $inst
+        }
+    }
+    foreach inst $short {
+        swap_flavor $inst 1
+    }
+    read_parasitics
+    puts [format "eco: threshold %.0f ps, %d cells slowed, %d taken back, setup %.1f ps at SS" $threshold \
+        [llength $batch] [llength $short] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
+}
+derate_sram_checks 1.0
+
 puts "eco: $swaps swaps"
 
 # Write the database, DEF and netlist
