@@ -231,6 +231,16 @@ clock-check: $(RESULTS)/final.odb
 	openroad -no_init -exit -python scripts/clock_report.py --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
 	openroad -no_init -exit -python scripts/clock_report.py --fault --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
 
+# Break the workload's power down by group, threshold voltage and corner, and
+# count the cells that each stage inserted. This is a report, not a check.
+# Name the release that the build folder holds, such as POWER_RELEASE=1.1.
+POWER_RELEASE ?= 1.0
+.PHONY: power-breakdown
+power-breakdown: $(RESULTS)/final.odb
+	python3 scripts/power_breakdown.py --odb $(RESULTS)/final.odb --netlist $(RESULTS)/final.v \
+		--spef $(RESULTS)/final.spef --out runs/power-$(POWER_RELEASE).rst \
+		--title "Power and area breakdown of release $(POWER_RELEASE)"
+
 # Run every own check, so that one failure does not hide the others
 own-checks:
 	@failed=""; \
