@@ -44,11 +44,14 @@ foreach pin $hold_pins {
     }
 }
 
-# Find the register leaves whose extracted edge at SS is over 55 ps. The
-# specification's 60 ps holds at TT, where a leaf's edge is only a few ps
-# faster, since its wire sets it. Route 5's placement estimates put
+# Find the register leaves whose extracted edge at SS is over 60 ps. The
+# specification's 60 ps holds at TT, where every edge is faster, so a leaf
+# under 60 ps at SS passes. Route 5's placement estimates put
 # clknet_leaf_16_u_sequencer/seq_clk at 46.1 ps and its routed wire gave 73.5.
-set leaf_slew_limit 55.0
+# A split moves half a leaf's sinks earlier. The first 1.1 build split two
+# leaves at 57.3 and 55.7 ps, and after the reroute shift paths into them
+# missed hold at FF by up to 29 ps.
+set leaf_slew_limit 60.0
 set leaves [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
