@@ -192,8 +192,10 @@ for {set round 0} {$round < 8} {incr round} {
 # sees the path's slack before any of them moves, so each round swaps only
 # above a falling threshold, times the design again and takes back every
 # swap whose output, or a flop's own input, then lies under the setup or hold
-# floor. A slower flop has another hold time, and a slower gate a slower edge
-# at the flop it drives.
+# floor, or whose loads see an edge within 20 ps of the slew limit. A slower
+# flop has another hold time, and a slower gate a slower edge at the flop it
+# drives. The first 1.1 build, which checked no load's edge, left 24 pins at
+# SS up to 32 ps over the limit.
 derate_sram_checks
 set setup_floor 10.0
 set hold_floor 5.0
@@ -247,6 +249,18 @@ foreach threshold {80.0 60.0 45.0 35.0 25.0} {
                 set pin [sta::find_pin [$inst getName]/$pin_name]
                 if {[get_property $pin slack_max] < $setup_floor || [get_property $pin slack_min] < $hold_floor} {
                     set under 1
+                }
+            }
+
+            # Check the edge at every load, which a long wire slows past the driver's own
+            if {[$iterm isOutputSignal]} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        set load_pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+                        if {$load_pin ne "NULL" && $load_pin ne "" && [get_property $load_pin slew_max] > $slew_limit - 20.0} {
+                            set under 1
+                        }
+                    }
                 }
             }
         }
