@@ -275,6 +275,31 @@ foreach threshold {80.0 60.0 45.0 35.0 25.0} {
     puts [format "eco: threshold %.0f ps, %d cells slowed, %d taken back, setup %.1f ps at SS" $threshold \
         [llength $batch] [llength $short] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
 }
+
+# Speed up every path that the swaps left under the setup floor. A swap also
+# moves other paths, through the load that its pins put on their drivers and
+# through the clock pins of the flops on a leaf, which the first 1.1 build
+# left at 6.7 ps.
+for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_floor]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set groups {}
+    foreach path $paths {
+        lappend groups [path_instances $path]
+    }
+    foreach group $groups {
+        foreach inst $group {
+            if {![sequential $inst] && ![dict exists $clock_cells [$inst getName]]} {
+                swap_flavor $inst 1
+            }
+        }
+    }
+    read_parasitics
+    puts [format "eco: floor round %d, %d endpoints under %.0f ps, setup %.1f ps at SS" $round [llength $paths] \
+        $setup_floor [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
+}
 derate_sram_checks 1.0
 
 puts "eco: $swaps swaps"
