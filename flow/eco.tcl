@@ -207,6 +207,19 @@ foreach threshold {80.0 60.0 45.0 35.0 25.0} {
             continue
         }
 
+        # Keep the port buffers, whose delay into the top's load the timing
+        # models must follow. With RVT output buffers the first 1.1 build's SS
+        # model missed m_axis_tdata[19] clock-to-output by 5.44 ps.
+        set port 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+                set port 1
+            }
+        }
+        if {$port} {
+            continue
+        }
+
         # A slower flop also needs the room at its own input, for its longer setup time
         if {[sequential $inst]} {
             if {![regexp {^(SDF|DFF)} [$master getName]] || [pin_slack $inst D] < $threshold} {
