@@ -212,7 +212,8 @@ foreach threshold {80.0 60.0 45.0 35.0 25.0} {
         # model missed m_axis_tdata[19] clock-to-output by 5.44 ps.
         set port 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+            if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"
+                && [llength [[$iterm getNet] getBTerms]] > 0} {
                 set port 1
             }
         }
