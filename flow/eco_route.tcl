@@ -73,8 +73,14 @@ dict for {name pins} $leaves {
 }
 
 puts "eco: [sta::max_slew_violation_count] pins over the slew limit, $slew_misses drivers more than 20 ps over it, $hold_misses inputs missing hold, [llength $slow_leaves] slow clock leaves"
+# Copy the routed database rather than write it again after the extraction
+# above, which sign-off warns drops the router's patches. The release 1.1
+# candidate, written from this session, had five M2 wires in its database
+# that its GDS lacked.
 if {$slew_misses == 0 && $hold_misses == 0 && [llength $slow_leaves] == 0} {
-    save_stage build/flow/results/5_3_eco_route.odb
+    file copy -force build/flow/results/5_2_detail_route.odb build/flow/results/5_3_eco_route.odb.tmp
+    file rename -force build/flow/results/5_3_eco_route.odb.tmp build/flow/results/5_3_eco_route.odb
+    puts "eco: the routed database passes on unchanged"
     exit
 }
 
