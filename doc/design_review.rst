@@ -194,3 +194,73 @@ The routed database of route 3 and its sign-off run were read against the requir
      - The target table names the commit of the run that made its figures.
      - README
      - passes
+
+Release 1.1 review
+------------------
+
+The power and area recovery of release 1.1 was read against release 1.0's margins and the
+top's use of the block's clock means.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - PR-1
+     - An LVT or smaller clock tree is slower at SS than the SLVT tree, by about 6 ps per LVT
+       stage, and drifts between the corners, so the latest register passes 400 ps at SS or a
+       branch loses FF hold.
+     - high
+     - Only the register leaves change, all at once and from BUFx16f to BUFx12f SLVT, which has
+       the same input load and, up to about 50 fF, the same delay at every corner. The trunk,
+       the clock gates and the split stages stay SLVT and keep their sizes. The tree is judged
+       on the extracted figures at SS and FF of the release run.
+     - own clock check and the sign-off command's hold and clock checks in the release 1.1 run
+       (``runs/release-1.1.rst``)
+     - open: the first 1.1 build's tree passed the clock checks (clock-pin slew 49.9 ps at TT, 29.3 ps port skew), with its hold failure elsewhere (``runs/release-1.1.rst``)
+   * - PR-2
+     - The threshold-voltage swap-back catches clock cells or judges swaps on stale slack.
+       Swapping the two BUFx8 split stages above ``u_re_buffer_1/ce_delayed`` moves FF hold from
+       +5.3 to about -0.5 ps. A swap also drops the parasitics of the cell's nets, after which
+       the session reads the swapped paths as faster than they are.
+     - high
+     - The ECO finds the clock network in the database by walking up from every register and
+       SRAM clock pin and leaves it out of every round. It swaps in rounds above a falling slack
+       threshold with the SRAM checks raised, reads the SPEF again after each batch, and takes
+       back each swap that leaves its output, or a flop's own input, under 10 ps of setup or
+       5 ps of hold.
+     - trial on the 1.0 routed database timed afresh (``runs/recovery-1.1.rst``); the sign-off
+       command's setup and hold in both modes in the release 1.1 run
+     - open: the first 1.1 build failed hold and slew after the ECO, and the fixes await a passing build (``runs/release-1.1.rst``)
+   * - PR-3
+     - A top balanced to 1.0's mean clock arrivals meets a block whose mean has moved. A
+       uniform 26 ps shift at SS takes ``scan_in`` hold from 3.4 to about -15 ps.
+     - medium
+     - The tree keeps 1.0's topology, buffer flavors and trunk, and each clock's mean at SS, TT
+       and FF is compared with 1.0's.
+     - mean arrivals of the release 1.1 run against ``doc/integration.rst`` of 1.0
+       (``runs/release-1.1.rst``)
+     - open: the first 1.1 build moved every mean by 0.9 to 2.5 ps (``runs/release-1.1.rst``); the released build is still to be measured
+   * - PR-4
+     - The area target lies below what the margins allow. Route 3 reached 8,754 um2 only with
+       weaker hold margins and no raised SRAM hold check.
+     - medium
+     - The 3% comes from placement repair buffers (594 um2 in 1.0, 374 um2 of it BUFx16f) and
+       SRAM-input hold buffers (134 um2), with every margin of 1.0 kept.
+     - breakdown of 1.0 (``runs/power-1.0.rst``, ``runs/recovery-1.1.rst``) and the release 1.1
+       run
+     - area met by the first 1.1 build (8,818.19 um2 against at most 8,864); release pending
+   * - PR-5
+     - Power figures at the kit's corners are read as a worst case, or the SRAM's typical-only
+       power as a signed-off figure. The kit's FF corner is at 0 C, so no corner bounds leakage.
+     - medium
+     - The integration notes give standard-cell power at SS, TT and FF with each corner's supply
+       and temperature, name no worst case, give the SRAM at TT only and mark its FF figure as a
+       voltage-scaled estimate.
+     - ``doc/integration.rst``, Power
+     - open: the corner table waits for the release build's breakdown

@@ -134,3 +134,21 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers after pass 6; DRC passes
      - 9,139
      - ``release-1.0.rst``
+   * - release 1.0 breakdown, the 1.0 database with the workload's activity
+     - report (``make power-breakdown``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,139
+     - ``power-1.0.rst``, ``recovery-1.1.rst``
+   * - release 1.1, first clean build of ``6856c94`` (recovery flow)
+     - GDS, views, full sign-off run and own checks, SIGNOFF FAIL (slack, electrical, rebuilt)
+     - +6.7 (extracted, after the swap-back)
+     - 0
+     - -19.7 (FF, both modes, after an ECO leaf split)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,818
+     - ``release-1.1.rst``

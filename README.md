@@ -145,7 +145,15 @@ passed on the same database (`runs/route-5.rst`).
 
 Release 1.0: commit `31720aa`, built and judged by one `make signoff` from an empty build folder
 in 128.5 minutes (SIGNOFF PASS, own checks passed) and by `signoff run signoff/nice.toml
---release` (SIGNOFF PASS, 30 passed) (`runs/release-1.0.rst`).
+--release` (SIGNOFF PASS, 30 passed) (`runs/release-1.0.rst`). To build it, check out that
+commit in a clean folder, link `build` to an empty folder and run `make signoff`. The
+threshold-voltage swap-back and the other flow changes of 1.1 are not in it.
+
+Release 1.1 (power and area recovery, not yet released): the flow now uses repair buffers up to
+BUFx8, BUFx12f register leaves, SRAM clocks one tree stage earlier and a threshold-voltage
+swap-back after routing (`runs/recovery-1.1.rst`, with the breakdown of 1.0 in
+`runs/power-1.0.rst`). The first clean build failed sign-off on hold, slew and the committed
+views, and its view check failed; the fixes are in the flow (`runs/release-1.1.rst`). The first build met the area target (8,818.19 um2 against at most 8,864) and missed the power target (18.48 mW of standard cells in sign-off against at most 18.24, 6.8% below 1.0). A candidate with the fixes is being built; no 1.1 build has yet passed sign-off.
 
 Open: nothing in `signoff/pending`. Weaknesses that pass but are listed: the scan inputs of
 chains 0 to 7 leave 3.4 ps of hold at FF at their port budget without the port driver, set by a
