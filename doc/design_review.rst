@@ -222,7 +222,7 @@ top's use of the block's clock means.
        on the extracted figures at SS and FF of the release run.
      - own clock check and the sign-off command's hold and clock checks in the release 1.1 run
        (``runs/release-1.1.rst``)
-     - open: the first 1.1 build's tree passed the clock checks (clock-pin slew 49.9 ps at TT, 29.3 ps port skew), with its hold failure elsewhere (``runs/release-1.1.rst``)
+     - candidate passes the clock checks and hold at FF (+8.6 ps), latest register 376.5 ps at SS, clock-pin slew 51.0 ps; clean release build not yet run
    * - PR-2
      - The threshold-voltage swap-back catches clock cells or judges swaps on stale slack.
        Swapping the two BUFx8 split stages above ``u_re_buffer_1/ce_delayed`` moves FF hold from
@@ -236,7 +236,7 @@ top's use of the block's clock means.
        5 ps of hold.
      - trial on the 1.0 routed database timed afresh (``runs/recovery-1.1.rst``); the sign-off
        command's setup and hold in both modes in the release 1.1 run
-     - open: the first 1.1 build failed hold and slew after the ECO, and the fixes await a passing build (``runs/release-1.1.rst``)
+     - candidate passes setup (+10.1 ps) and hold in both modes with no clock cell swapped; the first 1.1 build's failures are recorded; clean release build not yet run
    * - PR-3
      - A top balanced to 1.0's mean clock arrivals meets a block whose mean has moved. A
        uniform 26 ps shift at SS takes ``scan_in`` hold from 3.4 to about -15 ps.
@@ -245,7 +245,7 @@ top's use of the block's clock means.
        and FF is compared with 1.0's.
      - mean arrivals of the release 1.1 run against ``doc/integration.rst`` of 1.0
        (``runs/release-1.1.rst``)
-     - open: the first 1.1 build moved every mean by 0.9 to 2.5 ps (``runs/release-1.1.rst``); the released build is still to be measured
+     - candidate's means within 1.3 to 2.4 ps of 1.0; clean release build not yet run
    * - PR-4
      - The area target lies below what the margins allow. Route 3 reached 8,754 um2 only with
        weaker hold margins and no raised SRAM hold check.
@@ -254,7 +254,7 @@ top's use of the block's clock means.
        SRAM-input hold buffers (134 um2), with every margin of 1.0 kept.
      - breakdown of 1.0 (``runs/power-1.0.rst``, ``runs/recovery-1.1.rst``) and the release 1.1
        run
-     - area met by the first 1.1 build (8,818.19 um2 against at most 8,864); release pending
+     - area met by the candidate, 8,816.93 um2 against at most 8,864; the power target is missed (18.42 mW against 18.24)
    * - PR-5
      - Power figures at the kit's corners are read as a worst case, or the SRAM's typical-only
        power as a signed-off figure. The kit's FF corner is at 0 C, so no corner bounds leakage.
@@ -263,4 +263,4 @@ top's use of the block's clock means.
        and temperature, name no worst case, give the SRAM at TT only and mark its FF figure as a
        voltage-scaled estimate.
      - ``doc/integration.rst``, Power
-     - open: the corner table waits for the release build's breakdown
+     - passes for the candidate and for 1.0 (``doc/integration.rst``, Power)

@@ -7,10 +7,13 @@ domain on ``apb_pclk`` (100 MHz, asynchronous to the core), nine scan chains and
 mesh up to M9. You place it as one macro, connect its two streams, its APB slave, its clocks,
 resets and scan ports and its two supplies, and time it at the top with its timing models.
 
-Each table below names the run that gave its figures. Route 5 rebuilt the block, and the views
-under ``views/`` are route 5's. Release 1.0, built by one ``make signoff`` from an empty build
-folder, rebuilt the same views byte for byte and wrote the same sign-off figures to
-``runs/signoff.csv`` (``runs/release-1.0.rst``). Where an open item touches the top, it is given below.
+Each table below names the run that gave its figures. Release 1.0 (commit ``31720aa``) is the
+signed-off block, built by one ``make signoff`` from an empty build folder
+(``runs/release-1.0.rst``), and its views are those of that commit. The views now under
+``views/`` are those of the release 1.1 candidate, which recovers power and area with the same
+outline, pins and scan and is not yet signed off from a clean build (``runs/release-1.1.rst``).
+Where the two differ for the top, both are given. Where an open item touches the top, it is
+given below.
 
 Views
 -----
@@ -154,6 +157,26 @@ and the 5% OCV of sign-off.
      - 88.5 to 98.0
      - 59.3 to 66.4
      - 122.3, 91.9, 76.2
+
+.. list-table:: Clock arrival at the block's registers (release 1.1 candidate, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS, nominal, min to max
+     - Insertion at FF, nominal, min to max
+     - Mean arrival at SS, TT, FF
+   * - ``core_clk``
+     - 233.7 to 348.0
+     - 166.6 to 259.9
+     - 305.6, 245.4, 215.2
+   * - ``apb_pclk``
+     - 86.5 to 95.6
+     - 57.8 to 64.5
+     - 119.9, 89.9, 74.4
+
+The release 1.1 candidate moves every mean by 1.3 to 2.4 ps, earlier, within the 5 ps that a
+top balanced to release 1.0 can take without a change. Its latest ``core_clk`` register arrives
+at 376.5 ps at SS.
 
 The insertion delays are the rising-edge values of the models' clock tree paths, which
 ``make view-check`` finds equal to the block's own register clock pins. The mean arrivals are
@@ -326,6 +349,11 @@ chain 8 on the ``apb_pclk`` side of your scan network, or join it to a ``core_cl
 through a lock-up latch. You may join the chains of the eight copies end to end or bring them to
 separate top-level pins. In functional mode, hold ``scan_en`` and ``scan_mode`` low.
 
+In the release 1.1 candidate every port keeps at least release 1.0's hold margin at SS. At FF
+every port does too except the residual stream inputs, which keep 33.63 ps against 1.0's 33.7
+ps. The scan inputs of chains 0 to 7 keep 6.95 ps at FF, ``m_axis_tready`` 23.21 ps and the APB
+inputs 20.30 ps.
+
 Supplies
 --------
 
@@ -360,32 +388,82 @@ add. The block uses part of it and leaves the rest to the top.
 Power
 -----
 
-Power is measured on the testbench's sustained workload, over its load window, at TT. The flow
-reports no power at SS or FF.
+Power is measured on the testbench's sustained workload, over its load window (cycles 3,500 to
+347,690), with the activity of a simulation of the final netlist and the extracted parasitics.
+The sign-off command and the idle-power check give it at TT.
 
-.. list-table:: Power (route 5)
+.. list-table:: Power at TT
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.0
+     - Release 1.1 candidate
      - Run
-   * - total on the sustained workload, TT
+   * - total on the sustained workload
      - 41.66 mW
-     - route 5 sign-off run
+     - 40.24 mW
+     - sign-off runs
    * - of which the six SRAMs
-     - 21.83 mW (52%)
-     - route 5 sign-off run
-   * - standard cells on the sustained workload, TT
+     - 21.83 mW
+     - 21.82 mW
+     - sign-off runs
+   * - standard cells on the sustained workload
      - 19.810 mW
-     - route 5 idle-power check
-   * - standard cells at idle, TT
-     - 1.117 mW (5.64% of the workload)
-     - route 5 idle-power check
-   * - eight copies on the sustained workload, TT
+     - 18.410 mW
+     - idle-power checks
+   * - standard cells at idle
+     - 1.117 mW (5.64%)
+     - 0.877 mW (4.76%)
+     - idle-power checks
+   * - eight copies on the sustained workload
      - 333.3 mW
-     - eight times the total above
+     - 321.9 mW
+     - eight times the total
 
-Idle means ``s_axis_tvalid`` low and the APB quiet, with no RBG pending.
+Idle means ``s_axis_tvalid`` low and the APB quiet, with no RBG pending. The idle-power check
+reads the standard cells from a power table of three significant digits, so its figures are good
+to about 0.05 mW.
+
+The next table gives the standard cells at each corner of the kit, with the same activity and
+parasitics, each corner timed in a session of its own (``make power-breakdown``,
+``runs/power-1.0.rst`` and ``runs/power-1.1.rst``). The supply and temperature are those of the
+cell libraries. The kit's FF corner is at 0 C, colder than TT, so its leakage is lower than at TT,
+and no corner here bounds the leakage of a hot fast die. None of these figures is a worst case.
+Budget the top's power from your own corners and activity.
+
+.. list-table:: Standard-cell power on the workload by corner (mW)
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Release 1.0
+     - of which leakage
+     - Release 1.1 candidate
+     - of which leakage
+   * - SS
+     - 0.63 V, 100 C
+     - 17.748
+     - 1.415
+     - 15.135
+     - 0.458
+   * - TT
+     - 0.70 V, 25 C
+     - 19.773
+     - 0.213
+     - 18.358
+     - 0.062
+   * - FF
+     - 0.77 V, 0 C
+     - 26.074
+     - 0.135
+     - 24.066
+     - 0.040
+
+The SRAM has a typical view only (0.70 V, 25 C). Its Liberty power on the workload is 3.693 mW at
+TT. At FF the dynamic part scaled by the square of the supply ratio gives an estimate of
+4.306 mW, with the leakage kept at its typical figure. There is no SS figure for the SRAM. The
+sign-off command adds 3 mW for each SRAM to its Liberty power, which gives the SRAM share in the
+first table.
 
 Estimates
 ---------

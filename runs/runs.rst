@@ -152,3 +152,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers; DRC passes
      - 8,818
      - ``release-1.1.rst``
+   * - release 1.1 candidate, ``cd5812d`` on the first build's routed database
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS (not a clean build)
+     - +10.1 (extracted, after the swap-back)
+     - 0
+     - +8.6 (FF, both modes)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,817
+     - ``release-1.1.rst``, ``power-1.1.rst``

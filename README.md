@@ -151,11 +151,25 @@ threshold-voltage swap-back and the other flow changes of 1.1 are not in it.
 
 Release 1.1 (power and area recovery, not yet released): the flow now uses repair buffers up to
 BUFx8, BUFx12f register leaves, SRAM clocks one tree stage earlier and a threshold-voltage
-swap-back after routing (`runs/recovery-1.1.rst`, with the breakdown of 1.0 in
+swap-back after routing, which keeps the clock network and the port buffers and holds setup at
+the repair stage's floor (`runs/recovery-1.1.rst`, with the breakdown of 1.0 in
 `runs/power-1.0.rst`). The first clean build failed sign-off on hold, slew and the committed
-views, and its view check failed; the fixes are in the flow (`runs/release-1.1.rst`). The first build met the area target (8,818.19 um2 against at most 8,864) and missed the power target (18.48 mW of standard cells in sign-off against at most 18.24, 6.8% below 1.0). A candidate with the fixes is being built; no 1.1 build has yet passed sign-off.
+views, and the flow fixes that followed were judged on a candidate that reused its routed
+database (`runs/release-1.1.rst`). `views/` holds the candidate's models. A clean `make signoff`
+of the final commit and the `--release` run are still to be done. The candidate gave SIGNOFF PASS with every own check passing (`runs/release-1.1.rst`).
 
-Open: nothing in `signoff/pending`. Weaknesses that pass but are listed: the scan inputs of
+| Target of 1.1 | Bar | Release 1.1 candidate | Verdict |
+|---|---|---|---|
+| Standard-cell power on the workload, TT | at most 18.24 mW in sign-off and 18.225 mW in the idle-power check (8% below 1.0) | 18.42 mW and 18.410 mW (7.1% below) | missed |
+| Cell area | at most 8,864 um2 (3% below 1.0) | 8,816.93 um2 (3.5% below) | met |
+| Mean clock arrival at SS, TT and FF | within 5 ps of 1.0 | 1.3 to 2.4 ps earlier | met |
+| Port hold | at least 1.0's margin at every port | all but the residual stream inputs at FF, 33.63 against 33.7 ps | missed by 0.07 ps |
+| Insertion, port registers, SLVT | at most 400 ps, within 30 ps, at most 32% | 376.5 ps, 9.2 ps, 4.2% | met |
+| Setup | at least the repair floor of 10 ps | +10.1 ps at SS | met |
+
+Open: nothing in `signoff/pending`. Release 1.1 misses its power target by 0.18 mW and the
+residual stream inputs' hold at FF by 0.07 ps, in one attempt (`runs/release-1.1.rst`). Weaknesses
+of release 1.0 that pass but are listed: the scan inputs of
 chains 0 to 7 leave 3.4 ps of hold at FF at their port budget without the port driver, set by a
 first scan flop on a twice-split clock leaf (`doc/integration.rst`); the mutant count in CI
 moves between 25 and 27 of 30 (see Tests); the sign-off DRC covers 76 of the die's 378 windows;
