@@ -36,6 +36,8 @@ module mac_array #(
   logic [DEPTH-1:0] activity;
   logic [LANES-1:0] lane_result_valid;
 
+  logic             row_even_clk;
+  logic             row_odd_clk;
   logic             row_write;
   logic [3:0]       row_write_source;
   logic             row_write_parity;
@@ -82,16 +84,30 @@ module mac_array #(
                       | ({256{row_write_source[2]}} & bank_x_data)
                       | ({256{row_write_source[3]}} & bank_t_data);
 
-  always_ff @(posedge array_clk) begin
-    if (row_write && !row_write_parity) begin
-      row_even <= arriving_row;
-    end
+  // Gate each row register on its own load
+  // The row registers load rarely while the array runs, so each gate passes only the load
+  // edges. The gates take the free-running clock, because row_write is low whenever the
+  // array gate is closed.
+  clock_gate u_row_even_gate (
+    .clk      (clk),
+    .enable   ((row_write && !row_write_parity) || rst),
+    .scan_en  (scan_en),
+    .gated_clk(row_even_clk)
+  );
+
+  clock_gate u_row_odd_gate (
+    .clk      (clk),
+    .enable   ((row_write && row_write_parity) || rst),
+    .scan_en  (scan_en),
+    .gated_clk(row_odd_clk)
+  );
+
+  always_ff @(posedge row_even_clk) begin
+    row_even <= arriving_row;
   end
 
-  always_ff @(posedge array_clk) begin
-    if (row_write && row_write_parity) begin
-      row_odd <= arriving_row;
-    end
+  always_ff @(posedge row_odd_clk) begin
+    row_odd <= arriving_row;
   end
 
   // Build one operand group per lane pair
