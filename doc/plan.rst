@@ -392,9 +392,10 @@ Clock gating and idle
 ---------------------
 
 Each unit is clocked through its own ``clock_gate`` (ICG cell, test enable on ``scan_en``). The
-domain's synchronized reset is ORed into every enable of that domain, because the flops reset
-synchronously and need clock edges while reset is asserted. Synchronizers and the enable logic run
-on the free-running clocks.
+domain's synchronized reset is ORed into every unit enable of that domain, because the flops reset
+synchronously and need clock edges while reset is asserted. The two row registers of the MAC array
+have a gate each, which opens only when that register loads. They have no reset, so their enables
+carry no reset term. Synchronizers and the enable logic run on the free-running clocks.
 
 ==============  ===================================================================
 Unit            Gate opens when

@@ -87,17 +87,18 @@ module mac_array #(
   // Gate each row register on its own load
   // The row registers load rarely while the array runs, so each gate passes only the load
   // edges. The gates take the free-running clock, because row_write is low whenever the
-  // array gate is closed.
+  // array gate is closed. The row registers have no reset, so their enables carry no reset
+  // term.
   clock_gate u_row_even_gate (
     .clk      (clk),
-    .enable   ((row_write && !row_write_parity) || rst),
+    .enable   (row_write && !row_write_parity),
     .scan_en  (scan_en),
     .gated_clk(row_even_clk)
   );
 
   clock_gate u_row_odd_gate (
     .clk      (clk),
-    .enable   ((row_write && row_write_parity) || rst),
+    .enable   (row_write && row_write_parity),
     .scan_en  (scan_en),
     .gated_clk(row_odd_clk)
   );
