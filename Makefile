@@ -241,6 +241,12 @@ power-breakdown: $(RESULTS)/final.odb
 		--spef $(RESULTS)/final.spef --out runs/power-$(POWER_RELEASE).rst \
 		--title "Power and area breakdown of release $(POWER_RELEASE)"
 
+# Report how often each register group with a load enable is clocked and
+# loads on the workload. This is a report, not a check.
+.PHONY: enable-activity
+enable-activity:
+	python3 scripts/enable_activity.py --out runs/enable-activity.rst
+
 # Run every own check, so that one failure does not hide the others
 own-checks:
 	@failed=""; \
