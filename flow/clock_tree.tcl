@@ -179,15 +179,14 @@ read_sdc constraints/func.sdc
 release_test_controls
 estimate_parasitics -placement
 
-# Split each register leaf whose sinks see a slow edge into two halves, each
-# driven by its own buffer at its centre, and split the halves again if they
-# are still slow. The limit lies well under the specification's 60 ps at TT,
-# since route 3's leaves that reached 76 ps at TT after extraction had passed
-# 85 ps at SS here. A split adds a buffer stage, so it is undone where the
-# leaf's latest sink then arrives later than before and later than the
-# insertion budget, unless the leaf's clock path holds a delay buffer, which
-# the step below takes off. An SRAM's own clock net stays whole, since a
-# split there delays the SRAM by 40 ps.
+# Divide each register leaf whose sinks see a slow edge between two buffers on
+# the leaf's input net, each at the centre of its half, and divide the halves
+# again if they are still slow. The limit lies well under the specification's
+# 60 ps at TT, since route 3's leaves that reached 76 ps at TT after extraction
+# had passed 85 ps at SS here. A BUFx12f leaf first gets its BUFx16f back. The
+# halves keep the leaf's depth, where a buffer stage below the leaf had put
+# the gated branches' registers 20 ps past the rest of the tree. An SRAM's own
+# clock net stays whole.
 proc clock_path_cells {pin} {
     set cells {}
     while {1} {
@@ -208,9 +207,8 @@ proc clock_path_cells {pin} {
 }
 
 set leaf_slew_limit 60.0
-set insertion_budget 390.0
 set dbu [$block getDbUnitsPerMicron]
-set split 0
+set divided 0
 for {set pass 0} {$pass < 2} {incr pass} {
     set leaf_sinks [dict create]
     foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -228,9 +226,32 @@ for {set pass 0} {$pass < 2} {incr pass} {
         if {$slowest <= $leaf_slew_limit || $macro} {
             continue
         }
+        set leaf_net [get_nets -of_objects [lindex $pins 0]]
+        set leaf_driver [get_cells -of_objects [get_pins -of_objects $leaf_net -filter {direction == output}]]
+        set leaf_inst [sta::sta_to_db_inst $leaf_driver]
+        if {![string match BUF* [[$leaf_inst getMaster] getName]]} {
+            error "cts: $name is driven by [[$leaf_inst getMaster] getName], not a buffer"
+        }
         set leaf_latest 0.0
         foreach pin $pins {
             set leaf_latest [expr {max($leaf_latest, [get_property $pin arrival_max_rise])}]
+        }
+
+        # Try the larger buffer first
+        if {[[$leaf_inst getMaster] getName] eq "BUFx12f_ASAP7_75t_SL"} {
+            $leaf_inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+            estimate_parasitics -placement
+            set larger_slowest 0.0
+            foreach pin $pins {
+                set larger_slowest [expr {max($larger_slowest, [get_property $pin slew_max])}]
+            }
+            if {$larger_slowest <= $leaf_slew_limit} {
+                puts [format "cts: %s (%d sinks, slew %.1f ps) kept whole on BUFx16f, slew %.1f ps" \
+                    $name [llength $pins] $slowest $larger_slowest]
+                continue
+            }
+            $leaf_inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+            estimate_parasitics -placement
         }
 
         # Order the sinks along the longer side of their box
@@ -247,55 +268,40 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set sinks [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
         set middle [expr {([llength $sinks] + 1) / 2}]
+        set halves [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]]
 
-        set buffers {}
-        foreach half [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]] {
-            if {[llength $half] == 0} {
-                continue
-            }
+        # Move the leaf buffer to the first half and give the second its own
+        set parent [[$leaf_inst findITerm A] getNet]
+        set clone [odb::dbInst_create $block [$leaf_inst getMaster] clkdivide_$divided]
+        set clone_net [odb::dbNet_create $block clkdivide_net_$divided]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect $parent
+        [$clone findITerm Y] connect $clone_net
+        foreach sink [lindex $halves 1] {
+            set iterm [sta::sta_to_db_pin [lindex $sink 2]]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        foreach inst [list $leaf_inst $clone] half $halves {
             set sum_x 0
             set sum_y 0
-            set half_pins {}
             foreach sink $half {
-                lassign $sink x y pin
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                lappend half_pins $pin
+                set sum_x [expr {$sum_x + [lindex $sink 0]}]
+                set sum_y [expr {$sum_y + [lindex $sink 1]}]
             }
-            set location [list [expr {$sum_x / [llength $half] / double($dbu)}] [expr {$sum_y / [llength $half] / double($dbu)}]]
-            insert_buffer -net [get_nets -of_objects [lindex $half_pins 0]] -load_pins $half_pins \
-                -buffer_cell BUFx8_ASAP7_75t_SL -location $location \
-                -buffer_name clksplit_$split -net_name clksplit_net_$split
-            # The new buffer's name carries a number that insert_buffer appends
-            set driver [get_pins -of_objects [get_nets -of_objects [lindex $half_pins 0]] -filter {direction == output}]
-            lappend buffers [get_full_name [get_cells -of_objects $driver]]
-            incr split
+            $inst setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+            $inst setPlacementStatus PLACED
         }
-
-        # Undo a split that makes the leaf late
+        incr divided
         estimate_parasitics -placement
-        set split_latest 0.0
+        set divided_latest 0.0
+        set divided_slowest 0.0
         foreach pin $pins {
-            set split_latest [expr {max($split_latest, [get_property $pin arrival_max_rise])}]
+            set divided_latest [expr {max($divided_latest, [get_property $pin arrival_max_rise])}]
+            set divided_slowest [expr {max($divided_slowest, [get_property $pin slew_max])}]
         }
-        set padded 0
-        foreach cell [clock_path_cells [lindex $pins 0]] {
-            if {[string match delaybuf_* [get_name $cell]]} {
-                set padded 1
-            }
-        }
-        if {$split_latest > max($leaf_latest, $insertion_budget) && !$padded} {
-            # remove_buffers without a name would strip every buffer
-            if {[llength $buffers] == 0 || [llength [get_cells $buffers]] != [llength $buffers]} {
-                error "cts: split buffers of $name not found"
-            }
-            remove_buffers {*}$buffers
-            puts [format "cts: %s (%d sinks, slew %.1f ps) kept whole, split made it %.1f ps late" \
-                $name [llength $pins] $slowest [expr {$split_latest - $leaf_latest}]]
-        } else {
-            puts [format "cts: %s (%d sinks, slew %.1f ps) split, latest sink %.1f -> %.1f ps" \
-                $name [llength $pins] $slowest $leaf_latest $split_latest]
-        }
+        puts [format "cts: %s (%d sinks, slew %.1f ps) divided, slew %.1f ps, latest sink %.1f -> %.1f ps" \
+            $name [llength $pins] $slowest $divided_slowest $leaf_latest $divided_latest]
     }
     estimate_parasitics -placement
 }
@@ -345,6 +351,45 @@ while {1} {
     puts [format "cts: latest core_clk register %s at %.1f ps, %s removed" \
         [get_full_name $latest] $latest_arrival [get_name $delay_buffer]]
     remove_buffers $delay_buffer
+    estimate_parasitics -placement
+}
+
+# Pad the core_clk root until the register mean matches release 1.0's
+# The top balances its tree against the means in doc/integration.rst, so a
+# tree that comes out early gets BUFx12f stages behind the port buffer. Here,
+# with placement parasitics, a mean of 334.7 ps at SS became 305.6 ps after
+# extraction, 1.4 ps before release 1.0, so the target is 336.1 ps. A stage
+# adds about 14 ps at SS and 9 ps at FF, so the SS mean ends within half a
+# stage of the target and the FF mean follows within about 3 ps.
+proc mean_arrival {pins property} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin $property]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set mean_target 336.1
+set port_buffer [get_cells clkbuf_port_core_clk*]
+set root_net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter {direction == output}]]
+set root_loads [get_pins -of_objects $root_net -filter {direction == input}]
+lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $root_loads 0]]] getLocation] pad_x pad_y
+for {set pad 0} {1} {incr pad} {
+    set mean [mean_arrival $register_pins arrival_max_rise]
+    set latest_arrival 0.0
+    foreach pin $register_pins {
+        set latest_arrival [expr {max($latest_arrival, [get_property $pin arrival_max_rise])}]
+    }
+    puts [format "cts: core_clk register mean %.1f ps at SS and %.1f ps at FF, latest %.1f ps, with %d root pads" \
+        $mean [mean_arrival $register_pins arrival_min_rise] $latest_arrival $pad]
+    if {$mean_target - $mean < 7.0} {
+        break
+    }
+    if {$pad == 4} {
+        error "cts: core_clk register mean still [format %.1f $mean] ps after 4 root pads"
+    }
+    insert_buffer -net $root_net -load_pins [get_pins -of_objects $root_net -filter {direction == input}] \
+        -buffer_cell BUFx12f_ASAP7_75t_SL -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
+        -buffer_name clkpad_$pad -net_name core_clk_pad_$pad
     estimate_parasitics -placement
 }
 report_clock_skew
