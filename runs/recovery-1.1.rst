@@ -112,11 +112,73 @@ clock network cells (mW)               4.49       4.47
 These hold figures come from a plain session with the constraints of each mode and no port
 driver, so they are not the sign-off command's. They compare the two databases only.
 
+Clock gates for the MAC row registers
+-------------------------------------
+
+The flow changes above missed the power target by 0.18 mW (``runs/release-1.1.rst``), and what
+they left lay mostly in the register clock pins, 4.36 mW. ``make enable-activity`` ran the RTL
+on the workload's load window and counted, for each register group that loads on an enable, the
+cycles in which its gate is open and those in which it loads (``runs/enable-activity.rst``):
+
+=============================================  ====  =========  =======  ==========
+register group                                 bits  clocked %  loads %  idle edges
+=============================================  ====  =========  =======  ==========
+mac_array row_even                             256   95.4       1.0      241.8
+mac_array row_odd                              256   95.4       0.9      241.9
+sequencer bank_write_data                      256   100.0      19.2     206.8
+matrix_post hold_real hold_imag                160   66.2       24.5     66.8
+every other group                                                        under 6
+=============================================  ====  =========  =======  ==========
+
+The two row registers of the MAC array took 484 of the idle clock edges per cycle, over half of
+them. Each now has a clock gate of its own on the free-running clock, whose enable is the AND of
+two registers, ``row_write`` and its parity, and the load multiplexers are gone. ``row_write`` is
+low whenever the array gate is closed, so every load edge of release 1.0 still reaches the
+registers. The locked testbench passes unchanged, and the four-state reset check passes. The
+sequencer's write data was not gated. Its enable is decoded from the sequencer's state in the
+cycle in which it acts, and a gate would need it a subtree earlier than the registers do. That
+path was not timed.
+
+The first version ORed the core reset into the row gates' enables, as every unit gate does. The
+row registers have no reset, so the term only let them load during reset, and the mutant check
+then caught 25 of 30 mutants: the proofs that set aside bank S's held-on chip enable and clock
+gate ran past their CPU limit. Without the term the draw and the verdicts are those of release
+1.0, 27 of 30 and 16 of 20 in control.
+
+The clock tree for the gated rows
+---------------------------------
+
+With the row gates the tree builder balanced the ``core_clk`` tree with fewer delay buffers. At
+the clock-tree stage of the first build, with placement parasitics, the register mean stood at
+311.5 ps at SS against 334.7 ps for the candidate on 1.0's placement, 23 ps early, and the FF mean
+15 ps early. Two BUFx12f stages behind the port buffer would restore the means, but the latest
+register would then sit near 385 ps in that estimate, where the candidate's 362.2 ps became
+376.5 ps after extraction. The latest registers were on gated branches of ``matrix_post`` and
+``sequencer`` whose slow leaves had been split, which adds a BUFx8 stage of about 20 ps under
+the leaf.
+
+The clock-tree stage now gives a slow BUFx12f leaf its BUFx16f back first, and otherwise divides
+its sinks between the leaf buffer and a copy of it on the same input net, as the rerouting ECO
+already did, so no register gains a stage. It then adds BUFx12f pads behind the port buffer
+until the SS mean is within half a stage of 336.1 ps. The candidate's 334.7 ps became 305.6 ps
+after extraction, 1.4 ps before 1.0's 307.0 ps. The clock-tree stage was run on the placement of the first row-gate build
+(``a5ff017``) with the leaves split as before and with them divided:
+
+===========================================  ===========  =============  ==============
+Clock-tree stage, placement estimate         candidate    split leaves   divided leaves
+===========================================  ===========  =============  ==============
+root pads                                    none         two            two
+latest core_clk register before the pads     362.2        359.5          332.1
+core_clk mean at SS, late (ps)               334.7        339.8          339.3
+core_clk mean at FF, early (ps)              199.5        201.2          201.0
+latest core_clk register after the pads      362.2        not printed    360.9
+===========================================  ===========  =============  ==============
+
 Left out
 --------
 
-* Clock gating of register groups that load rarely. It would change the frozen RTL, and no
-  report of the groups' enable activity on the workload was made.
+* Clock gates for the other register groups. After the row registers, the sequencer's write data
+  takes the most idle clock edges, and its enable is decoded in the cycle in which it acts.
 * Scan chain order. The 2,291 hold buffers on shift paths (167.0 um2) stay. A new order would be
   set after the clock tree, where the leaves are known, and the scan check and the chain
   description would follow it. It was not tried.

@@ -160,4 +160,31 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0
      - 0 router markers; DRC passes
      - 8,817
+     - ``release-1.1.rst``
+   * - release 1.1, first row-gate build of ``a5ff017``
+     - global routing, stopped: ``core_clk`` mean 23 ps early at the clock-tree stage
+     - +7.5 (clock-tree stage)
+     - 0
+     - +5.2 (clock-tree stage)
+     - 0
+     - not run
+     - not measured
+     - ``recovery-1.1.rst``
+   * - release 1.1, clean build of ``6f3939c`` (row gates, divided leaves, root pads)
+     - GDS, views, full sign-off run and own checks, SIGNOFF FAIL (rebuilt, the committed views were the candidate's)
+     - +12.5 (extracted, after the swap-back)
+     - 0
+     - +6.9 (FF, both modes)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,735
      - ``release-1.1.rst``, ``power-1.1.rst``
+   * - release 1.1 build, clean build of ``052de45``
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS; repeats ``6f3939c`` exactly
+     - +12.5 (extracted, after the swap-back)
+     - 0
+     - +6.9 (FF, both modes)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,735
+     - ``release-1.1.rst``
