@@ -218,11 +218,12 @@ top's use of the block's clock means.
      - high
      - Only the register leaves change, all at once and from BUFx16f to BUFx12f SLVT, which has
        the same input load and, up to about 50 fF, the same delay at every corner. The trunk,
-       the clock gates and the split stages stay SLVT and keep their sizes. The tree is judged
-       on the extracted figures at SS and FF of the release run.
+       the clock gates and the root pads stay SLVT, and a slow leaf gets its BUFx16f back or is
+       divided at its own depth. The tree is judged on the extracted figures at SS and FF of the
+       release build.
      - own clock check and the sign-off command's hold and clock checks in the release 1.1 run
        (``runs/release-1.1.rst``)
-     - candidate passes the clock checks and hold at FF (+8.6 ps), latest register 376.5 ps at SS, clock-pin slew 51.0 ps; clean release build not yet run
+     - release 1.1 build passes the clock checks and hold at FF (+6.9 ps), latest register 368.9 ps at SS, clock-pin slew 52.0 ps
    * - PR-2
      - The threshold-voltage swap-back catches clock cells or judges swaps on stale slack.
        Swapping the two BUFx8 split stages above ``u_re_buffer_1/ce_delayed`` moves FF hold from
@@ -236,16 +237,17 @@ top's use of the block's clock means.
        5 ps of hold.
      - trial on the 1.0 routed database timed afresh (``runs/recovery-1.1.rst``); the sign-off
        command's setup and hold in both modes in the release 1.1 run
-     - candidate passes setup (+10.1 ps) and hold in both modes with no clock cell swapped; the first 1.1 build's failures are recorded; clean release build not yet run
+     - release 1.1 build passes setup (+12.5 ps) and hold in both modes with no clock cell swapped; the first 1.1 build's failures are recorded
    * - PR-3
      - A top balanced to 1.0's mean clock arrivals meets a block whose mean has moved. A
        uniform 26 ps shift at SS takes ``scan_in`` hold from 3.4 to about -15 ps.
      - medium
-     - The tree keeps 1.0's topology, buffer flavors and trunk, and each clock's mean at SS, TT
-       and FF is compared with 1.0's.
+     - The tree keeps 1.0's buffer flavors and trunk, the clock-tree stage pads the ``core_clk``
+       root until its estimated mean matches 1.0's, and each clock's mean at SS, TT and FF is
+       compared with 1.0's.
      - mean arrivals of the release 1.1 run against ``doc/integration.rst`` of 1.0
        (``runs/release-1.1.rst``)
-     - candidate's means within 1.3 to 2.4 ps of 1.0; clean release build not yet run
+     - open: the release 1.1 build's ``core_clk`` means lie 7.4 to 8.5 ps before 1.0's, since the pads' target was calibrated on the candidate, whose estimate moved differently after extraction; the integration notes give the new means and hold margins
    * - PR-4
      - The area target lies below what the margins allow. Route 3 reached 8,754 um2 only with
        weaker hold margins and no raised SRAM hold check.
@@ -254,7 +256,7 @@ top's use of the block's clock means.
        SRAM-input hold buffers (134 um2), with every margin of 1.0 kept.
      - breakdown of 1.0 (``runs/power-1.0.rst``, ``runs/recovery-1.1.rst``) and the release 1.1
        run
-     - area met by the candidate, 8,816.93 um2 against at most 8,864; the power target is missed (18.42 mW against 18.24)
+     - area met by the release 1.1 build, 8,734.94 um2 against at most 8,864; power met, 17.50 mW against at most 18.24
    * - PR-5
      - Power figures at the kit's corners are read as a worst case, or the SRAM's typical-only
        power as a signed-off figure. The kit's FF corner is at 0 C, so no corner bounds leakage.
@@ -263,4 +265,31 @@ top's use of the block's clock means.
        and temperature, name no worst case, give the SRAM at TT only and mark its FF figure as a
        voltage-scaled estimate.
      - ``doc/integration.rst``, Power
-     - passes for the candidate and for 1.0 (``doc/integration.rst``, Power)
+     - passes for the release 1.1 build and for 1.0 (``doc/integration.rst``, Power)
+   * - PR-6
+     - A clock gate on registers without a reset carries the domain's reset in its enable, as
+       the unit gates do. The MAC row registers then load during reset, and the mutant check's
+       proofs that set aside bank S's held-on chip enable and clock gate run past their CPU
+       limit, which left 25 of 30 mutants caught.
+     - medium
+     - The row gates' enables carry no reset term, and the plan states the exception.
+     - the mutant check in CI and in the sign-off runs
+     - passes, 27 of 30 and 16 of 20 in control, the draw and verdicts of 1.0
+   * - PR-7
+     - New clock gates change the tree builder's balance, so the ``core_clk`` mean moves. With
+       the row gates it came out 23 ps early at SS at the clock-tree stage, and root pads alone
+       would have put the latest register near 400 ps, because the split stages under the
+       gated branches' slow leaves were 20 ps deep.
+     - high
+     - Slow leaves are divided at their own depth, and root pads restore the mean against a
+       target from the candidate.
+     - own clock check and the sign-off means of the release 1.1 build
+     - open: latest register 368.9 ps, but the means lie 7.4 to 8.5 ps early (see PR-3)
+   * - PR-8
+     - A port's hold margin depends on where its registers' leaves sit against the mean, which
+       no flow step holds to 1.0's figure. The residual stream inputs keep 52.5 and 11.6 ps at
+       SS and FF in the release 1.1 build, against 92.7 and 33.7 ps in 1.0.
+     - medium
+     - not fixed: repair the input hold to 1.0's margins where setup allows, in a build of its own
+     - ``make view-check`` of the release 1.1 build
+     - open

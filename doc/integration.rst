@@ -10,8 +10,9 @@ resets and scan ports and its two supplies, and time it at the top with its timi
 Each table below names the run that gave its figures. Release 1.0 (commit ``31720aa``) is the
 signed-off block, built by one ``make signoff`` from an empty build folder
 (``runs/release-1.0.rst``), and its views are those of that commit. The views now under
-``views/`` are those of the release 1.1 candidate, which recovers power and area with the same
-outline, pins and scan and is not yet signed off from a clean build (``runs/release-1.1.rst``).
+``views/`` are those of the release 1.1 build (commit ``052de45``), which recovers power and area
+with the same outline, pins and scan. Its ``core_clk`` means lie 7 to 9 ps earlier than 1.0's,
+so it is not a drop-in replacement for 1.0, and it is not released (``runs/release-1.1.rst``).
 Where the two differ for the top, both are given. Where an open item touches the top, it is
 given below.
 
@@ -158,7 +159,7 @@ and the 5% OCV of sign-off.
      - 59.3 to 66.4
      - 122.3, 91.9, 76.2
 
-.. list-table:: Clock arrival at the block's registers (release 1.1 candidate, ps)
+.. list-table:: Clock arrival at the block's registers (release 1.1 build, ps)
    :header-rows: 1
 
    * - Clock
@@ -166,17 +167,19 @@ and the 5% OCV of sign-off.
      - Insertion at FF, nominal, min to max
      - Mean arrival at SS, TT, FF
    * - ``core_clk``
-     - 233.7 to 348.0
-     - 166.6 to 259.9
-     - 305.6, 245.4, 215.2
+     - 256.6 to 340.8
+     - 177.5 to 255.2
+     - 299.6, 238.7, 208.1
    * - ``apb_pclk``
-     - 86.5 to 95.6
-     - 57.8 to 64.5
-     - 119.9, 89.9, 74.4
+     - 86.3 to 96.0
+     - 57.5 to 65.0
+     - 119.4, 89.5, 74.1
 
-The release 1.1 candidate moves every mean by 1.3 to 2.4 ps, earlier, within the 5 ps that a
-top balanced to release 1.0 can take without a change. Its latest ``core_clk`` register arrives
-at 376.5 ps at SS.
+The release 1.1 build moves the ``core_clk`` mean 7.4 ps earlier at SS, 8.0 ps at TT and 8.5 ps
+at FF, more than the 5 ps that a top balanced to release 1.0 can take without a change. This is an
+interface change: balance your ``core_clk`` tree to the means above, and take the port hold
+margins of 1.1 below, which count from them. The ``apb_pclk`` means move by 2.1 to 2.9 ps,
+earlier. The latest ``core_clk`` register arrives at 368.9 ps at SS.
 
 The insertion delays are the rising-edge values of the models' clock tree paths, which
 ``make view-check`` finds equal to the block's own register clock pins. The mean arrivals are
@@ -349,10 +352,58 @@ chain 8 on the ``apb_pclk`` side of your scan network, or join it to a ``core_cl
 through a lock-up latch. You may join the chains of the eight copies end to end or bring them to
 separate top-level pins. In functional mode, hold ``scan_en`` and ``scan_mode`` low.
 
-In the release 1.1 candidate every port keeps at least release 1.0's hold margin at SS. At FF
-every port does too except the residual stream inputs, which keep 33.63 ps against 1.0's 33.7
-ps. The scan inputs of chains 0 to 7 keep 6.95 ps at FF, ``m_axis_tready`` 23.21 ps and the APB
-inputs 20.30 ps.
+The release 1.1 build's hold margins count from its own means. Every port keeps at least
+release 1.0's margin except the residual stream inputs, which keep 52.5 ps at SS and 11.6 ps at
+FF against 1.0's 92.7 and 33.7 ps.
+
+.. list-table:: Hold at the ports (release 1.1 build, ``make view-check``, ps)
+   :header-rows: 1
+
+   * - Ports
+     - Hold slack at SS
+     - Hold slack at FF
+     - Earliest clock-to-output at SS
+     - Earliest clock-to-output at FF
+   * - residual stream inputs
+     - 52.5
+     - 11.6
+     -
+     -
+   * - ``s_axis_tready``
+     - 123.5
+     - 52.7
+     - 421.8
+     - 264.7
+   * - ``m_axis_tready``
+     - 80.3
+     - 18.9
+     -
+     -
+   * - whitening stream outputs
+     - 135.6
+     - 65.6
+     - 434.5
+     - 278.3
+   * - APB inputs
+     - 53.7
+     - 19.0
+     -
+     -
+   * - APB outputs
+     - 116.3
+     - 52.0
+     - 221.1
+     - 125.0
+   * - ``scan_in[7:0]``
+     - 16.8
+     - 5.0
+     -
+     -
+   * - ``scan_out[7:0]``
+     - 173.3
+     - 84.7
+     - 474.2
+     - 298.3
 
 Supplies
 --------
@@ -397,27 +448,27 @@ The sign-off command and the idle-power check give it at TT.
 
    * - Figure
      - Release 1.0
-     - Release 1.1 candidate
+     - Release 1.1 build
      - Run
    * - total on the sustained workload
      - 41.66 mW
-     - 40.24 mW
+     - 39.34 mW
      - sign-off runs
    * - of which the six SRAMs
      - 21.83 mW
-     - 21.82 mW
+     - 21.83 mW
      - sign-off runs
    * - standard cells on the sustained workload
      - 19.810 mW
-     - 18.410 mW
+     - 17.410 mW
      - idle-power checks
    * - standard cells at idle
      - 1.117 mW (5.64%)
-     - 0.877 mW (4.76%)
+     - 0.857 mW (4.92%)
      - idle-power checks
    * - eight copies on the sustained workload
      - 333.3 mW
-     - 321.9 mW
+     - 314.7 mW
      - eight times the total
 
 Idle means ``s_axis_tvalid`` low and the APB quiet, with no RBG pending. The idle-power check
@@ -438,26 +489,26 @@ Budget the top's power from your own corners and activity.
      - Supply, temperature
      - Release 1.0
      - of which leakage
-     - Release 1.1 candidate
+     - Release 1.1 build
      - of which leakage
    * - SS
      - 0.63 V, 100 C
      - 17.748
      - 1.415
-     - 15.135
-     - 0.458
+     - 14.361
+     - 0.424
    * - TT
      - 0.70 V, 25 C
      - 19.773
      - 0.213
-     - 18.358
-     - 0.062
+     - 17.444
+     - 0.056
    * - FF
      - 0.77 V, 0 C
      - 26.074
      - 0.135
-     - 24.066
-     - 0.040
+     - 22.856
+     - 0.035
 
 The SRAM has a typical view only (0.70 V, 25 C). Its Liberty power on the workload is 3.693 mW at
 TT. At FF the dynamic part scaled by the square of the supply ratio gives an estimate of

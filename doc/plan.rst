@@ -454,17 +454,19 @@ buffers. The clock gates are swapped to their SLVT flavor before the tree is bui
 gated branch passes one. The SLVT buffers and gates add a few hundred cells to the SLVT share,
 which stays well under its limit.
 
-Three corrections follow the tree builder. A register leaf whose slowest sink sees more than
-60 ps of slew at SS in the placement estimate is split into two halves along the longer side of
-its sinks' box, each driven by a BUFx8 at its centre, and a half that is still slow is split once
-more. The sparse free-running registers (the core reset copies among them) spread over whole
-leaves, and the limit lies well under the 60 ps at TT that the clock pins must meet, because
-extraction slows the leaves. A split adds a buffer stage, so it is undone where it would make the
-leaf's latest sink later than before and later than 390 ps, unless a delay buffer above the leaf
-can be taken off. A BUFx16f is placed at the ``core_clk`` port, which lies far from the root of
-the tree. Then the delay buffer nearest the latest register on its clock path is taken off, one at
-a time, until that path has none, because the builder balances the gated branches on its own delay
-model and pads some of them past the deepest one.
+Four corrections follow the tree builder. A register leaf whose slowest sink sees more than
+60 ps of slew at SS in the placement estimate first gets a BUFx16f back if it has a BUFx12f. If it
+is still slow, its sinks are divided along the longer side of their box between the leaf buffer
+and a copy of it on the same input net, each at the centre of its half, and a half that is still
+slow is divided once more. No register gains a buffer stage. The sparse free-running registers
+(the core reset copies among them) spread over whole leaves, and the limit lies well under the
+60 ps at TT that the clock pins must meet, because extraction slows the leaves. A BUFx16f is
+placed at the ``core_clk`` port, which lies far from the root of the tree. Then the delay buffer
+nearest the latest register on its clock path is taken off, one at a time, until that path has
+none, because the builder balances the gated branches on its own delay model and pads some of
+them past the deepest one. Last, BUFx12f pads go behind the port buffer until the ``core_clk``
+register mean at SS in the placement estimate is within half a stage of a target, so that the
+mean after extraction stays where the top balances against it.
 
 The SRAM clock pins are taken off their nets before the tree is built. Each is then driven by a
 BUFx16f of its own, placed beside the buffer of the register leaf of the same gated clock that is

@@ -98,7 +98,7 @@ stage is redone when the content of its inputs changes, and saves its database i
 | Target | Result |
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, detailed placement and its timing report |
-| `make cts` | clock trees with setup and hold repair at SS and FF |
+| `make cts` | clock trees, with slow leaves divided and the `core_clk` root padded to its mean, and setup and hold repair at SS and FF |
 | `make route` | global routing with repair, repair repeated on new routes until it passes, detailed routing to no marker, and the rerouting ECO, which splits slow clock leaves, buffers the last hold and slew misses and routes again, or passes a clean database on |
 | `make gds` | fill and parasitics, the threshold-voltage ECO, the final database and netlist, the GDS and its picture |
 | `make views` | abstract LEF, timing models at SS and FF, netlist, the SDC of both modes and the SPEF in `build/flow/views` |
@@ -128,9 +128,11 @@ rows and sites the core is 198.72 x 167.40 um (33,266 um2) and the die 209.52 x 
 CI runs coverage from the freeze on. After the freeze, the failing RTL comparison of route 2
 led to a canonicalize step in synthesis, which maps register arrays to flops and keeps every
 flop. The RTL is unchanged, and the netlist went from 60,097 to 59,050 cells and from 7,069 to
-7,182 flops, within the frozen outline (`runs/route-3.rst`). The one RTL change after the freeze
+7,182 flops, within the frozen outline (`runs/route-3.rst`). The first RTL change after the freeze
 is the core reset synchronizer (finding LR-1 in `doc/design_review.rst`), which adds one flop and
-one cycle of reset latency (`runs/route-4.rst`).
+one cycle of reset latency (`runs/route-4.rst`). Release 1.1 adds a clock gate to each of the two
+row registers of the MAC array, for power, with the enable activity of `runs/enable-activity.rst`
+as its reason. The locked testbench passes unchanged.
 
 ## Status
 
@@ -149,27 +151,31 @@ in 128.5 minutes (SIGNOFF PASS, own checks passed) and by `signoff run signoff/n
 commit in a clean folder, link `build` to an empty folder and run `make signoff`. The
 threshold-voltage swap-back and the other flow changes of 1.1 are not in it.
 
-Release 1.1 (power and area recovery, not yet released): the flow now uses repair buffers up to
-BUFx8, BUFx12f register leaves, SRAM clocks one tree stage earlier and a threshold-voltage
-swap-back after routing, which keeps the clock network and the port buffers and holds setup at
-the repair stage's floor (`runs/recovery-1.1.rst`, with the breakdown of 1.0 in
-`runs/power-1.0.rst`). The first clean build failed sign-off on hold, slew and the committed
-views, and the flow fixes that followed were judged on a candidate that reused its routed
-database (`runs/release-1.1.rst`). `views/` holds the candidate's models. A clean `make signoff`
-of the final commit and the `--release` run are still to be done. The candidate gave SIGNOFF PASS with every own check passing (`runs/release-1.1.rst`).
+Release 1.1 (power and area recovery, not released): the flow uses repair buffers up to BUFx8,
+BUFx12f register leaves, SRAM clocks one tree stage earlier, slow leaves divided at their own
+depth, root pads that set the `core_clk` mean, and a threshold-voltage swap-back after routing
+(`runs/recovery-1.1.rst`, with the breakdown of 1.0 in `runs/power-1.0.rst`). The RTL gives each
+row register of the MAC array its own clock gate, since those registers loaded in 1% of the cycles
+in which the array clock ran (`runs/enable-activity.rst`). The release 1.1 build, commit
+`052de45`, gave SIGNOFF PASS with every own check passing in one `make signoff` from an empty build folder (`runs/release-1.1.rst`), and `views/` holds its models. It meets
+the power and area targets, but its `core_clk` means moved by more than 5 ps and the residual
+stream inputs lost hold margin, so it is not a drop-in replacement for 1.0 and was not released.
 
-| Target of 1.1 | Bar | Release 1.1 candidate | Verdict |
+| Target of 1.1 | Bar | Release 1.1 build | Verdict |
 |---|---|---|---|
-| Standard-cell power on the workload, TT | at most 18.24 mW in sign-off and 18.225 mW in the idle-power check (8% below 1.0) | 18.42 mW and 18.410 mW (7.1% below) | missed |
-| Cell area | at most 8,864 um2 (3% below 1.0) | 8,816.93 um2 (3.5% below) | met |
-| Mean clock arrival at SS, TT and FF | within 5 ps of 1.0 | 1.3 to 2.4 ps earlier | met |
-| Port hold | at least 1.0's margin at every port | all but the residual stream inputs at FF, 33.63 against 33.7 ps | missed by 0.07 ps |
-| Insertion, port registers, SLVT | at most 400 ps, within 30 ps, at most 32% | 376.5 ps, 9.2 ps, 4.2% | met |
-| Setup | at least the repair floor of 10 ps | +10.1 ps at SS | met |
+| Standard-cell power on the workload, TT | at most 18.24 mW in sign-off and 18.225 mW in the idle-power check (8% below 1.0) | 17.50 mW and 17.410 mW (11.7% and 12.1% below) | met |
+| Idle standard-cell power | at most 15% of the workload | 4.92% | met |
+| Cell area | at most 8,864 um2 (3% below 1.0) | 8,734.94 um2 (4.4% below) | met |
+| Mean clock arrival at SS, TT and FF | within 5 ps of 1.0 | `core_clk` 7.4, 8.0 and 8.5 ps earlier; `apb_pclk` 2.1 to 2.9 ps earlier | missed |
+| Port hold | at least 1.0's margin at every port | all but the residual stream inputs, 52.5 and 11.6 ps at SS and FF against 92.7 and 33.7 ps | missed |
+| Insertion, port registers, SLVT | at most 400 ps, within 30 ps, at most 32% | 368.9 ps, 18.0 ps, 3.0% | met |
+| Setup | at least the repair floor of 10 ps | +12.5 ps at SS | met |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 passed, own checks passed | met |
 
-Open: nothing in `signoff/pending`. Release 1.1 misses its power target by 0.18 mW and the
-residual stream inputs' hold at FF by 0.07 ps, in one attempt (`runs/release-1.1.rst`). Weaknesses
-of release 1.0 that pass but are listed: the scan inputs of
+Open: nothing in `signoff/pending`. Release 1.1 misses the drop-in target, with the `core_clk`
+means 7.4 to 8.5 ps early, and the residual stream inputs' hold margin, in one attempt each
+(`runs/release-1.1.rst`). The `--release` run of 1.1 was not made, since it is not released.
+Weaknesses that pass but are listed: the scan inputs of
 chains 0 to 7 leave 3.4 ps of hold at FF at their port budget without the port driver, set by a
 first scan flop on a twice-split clock leaf (`doc/integration.rst`); the mutant count in CI
 moves between 25 and 27 of 30 (see Tests); the sign-off DRC covers 76 of the die's 378 windows;
