@@ -465,8 +465,9 @@ placed at the ``core_clk`` port, which lies far from the root of the tree. Then 
 nearest the latest register on its clock path is taken off, one at a time, until that path has
 none, because the builder balances the gated branches on its own delay model and pads some of
 them past the deepest one. Last, BUFx12f pads go behind the port buffer until the ``core_clk``
-register mean at SS in the placement estimate is within half a stage of a target, so that the
-mean after extraction stays where the top balances against it.
+register mean at SS in the placement estimate is within half a stage of a target. The estimate's
+offset from the extracted mean differed by about 6 ps between two trees, so the rerouting ECO
+trims the mean again on the extracted tree (below).
 
 The SRAM clock pins are taken off their nets before the tree is built. Each is then driven by a
 BUFx16f of its own, placed beside the buffer of the register leaf of the same gated clock that is
@@ -476,9 +477,31 @@ a macro tree of their own and be clocked well ahead of those registers. Hung on 
 the pin's long branch slows the leaf's registers.
 
 The placement estimate does not bound every routed leaf. After detailed routing, the rerouting
-ECO stage splits each register leaf whose extracted edge at SS exceeds 55 ps in two halves, the
+ECO stage splits each register leaf whose extracted edge at SS exceeds 60 ps in two halves, the
 second driven by a copy of the leaf's buffer fed from the same net, so no register gains a buffer
 stage.
+
+The same stage holds the ``core_clk`` mean to the figures that the top balances against (release
+1.0's means at SS and FF, within 2 ps). It reads the routed design's extracted parasitics ahead of
+the constraints, and when the mean is off it times every pair of a port buffer size (BUFx16f,
+BUFx12f, BUFx6f, BUFx4f) and a root pad (BUFx12f, BUFx6f, BUFx16f, one stage, inserted on the
+shortest net of the root chain) and keeps the pair closest to both targets. A root stage moves
+every register and SRAM clock pin alike, so no path inside the block or at a port budget moves.
+A buffer stage adds about 1.5 times as much at SS as at FF, and no stage adds less than about
+12.8 ps at SS. A smaller port buffer loads the port's driver less and takes about 2 ps off at every
+corner. Flavor swaps of the root buffers move SS far more than FF, and are not used.
+
+The stage also times the data ports without their driving cells, as the integration notes' hold
+margins count, and gives each register input that a port reaches under release 1.0's hold margin
+for its interface a delay buffer per round, up to eight rounds, where setup at the input keeps
+40 ps.
+
+The constraints pick the register that the port budgets count from, the one nearest the mean
+clock arrival, when they are read. The stages up to detailed routing read them on bare pins. Read
+so on the release 1.1 build's final database, they picked a register with a late arrival of
+350.0 ps at SS against a mean of 299.6 ps, so those stages see the port paths shifted against
+sign-off. The rerouting and threshold-voltage
+ECOs read the extracted parasitics first and see the ports as sign-off does.
 
 The latest register clock arrival of ``core_clk`` at SS must stay at or below 400 ps, 40% of the
 period, so that the top can balance the block against its own registers with a short trunk. The

@@ -4,19 +4,21 @@ source flow/load.tcl
 set ::clock_tree_built 1
 read_timing_views
 read_db build/flow/results/6_1_fill.odb
-read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-release_test_controls
 
 # Read the parasitics again after every batch of swaps, because a swap drops
-# the parasitics of the nets on the cell, which then time as bare pins
+# the parasitics of the nets on the cell, which then time as bare pins. Read
+# them ahead of the constraints, whose port budgets count from the register
+# nearest the mean clock arrival as it stands when they are read.
 proc read_parasitics {} {
     read_spef -corner ss build/flow/results/final.spef
     read_spef -corner ff build/flow/results/final.spef
     sta::delays_invalid
 }
 read_parasitics
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+release_test_controls
 
 # Swap cells between the LVT, RVT and SLVT flavors only. They share footprint
 # and pins, so the routed wires and the extracted parasitics stay valid. The
