@@ -44,12 +44,15 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clksplit|clkdivide|clkpad|delaybuf)")
 HOLD_NAME = re.compile(r"^(eco_)?hold_?\d+$")
+# Delay buffers of the rerouting ECO at the registers that input ports reach
+PORT_HOLD_NAME = re.compile(r"^eco_port_\d+$")
 PORT_NAME = re.compile(r"^(input|output)\d+$")
 REPAIR_NAME = re.compile(r"^(wire|load_slew|max_cap|max_length|fanout)\d+$")
 REBUFFER_NAME = re.compile(r"^(rebuffer|split|clone|gain|buffer)\d+$")
 
 HOLD_PURPOSES = ("hold buffers at SRAM inputs", "hold buffers on scan shift paths",
-                 "hold buffers at output ports", "hold buffers between registers")
+                 "hold buffers at output ports", "hold buffers between registers",
+                 "hold buffers behind input ports")
 PURPOSES = HOLD_PURPOSES + ("repair buffers", "timing rebuffers", "clock tree buffers", "clock gates",
                             "port buffers", "tie cells", "other inserted cells", "registers", "netlist logic")
 INSERTED = PURPOSES[:-2]
@@ -136,6 +139,8 @@ def classify(inst, baseline):
                           and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms())
         if clock_input or CLOCK_NAME.match(name):
             return "clock tree buffers"
+        if PORT_HOLD_NAME.match(name):
+            return HOLD_PURPOSES[4]
         if HOLD_NAME.match(name):
             return hold_purpose(inst)
         if PORT_NAME.match(name):
