@@ -223,7 +223,7 @@ top's use of the block's clock means.
        release build.
      - own clock check and the sign-off command's hold and clock checks in the release 1.1 run
        (``runs/release-1.1.rst``)
-     - release 1.1 build passes the clock checks and hold at FF (+6.9 ps), latest register 368.9 ps at SS, clock-pin slew 52.0 ps
+     - release 1.1 build passes the clock checks and hold at FF (+8.8 ps), latest register 381.0 ps at SS, clock-pin slew 54.1 ps
    * - PR-2
      - The threshold-voltage swap-back catches clock cells or judges swaps on stale slack.
        Swapping the two BUFx8 split stages above ``u_re_buffer_1/ce_delayed`` moves FF hold from
@@ -237,17 +237,20 @@ top's use of the block's clock means.
        5 ps of hold.
      - trial on the 1.0 routed database timed afresh (``runs/recovery-1.1.rst``); the sign-off
        command's setup and hold in both modes in the release 1.1 run
-     - release 1.1 build passes setup (+12.5 ps) and hold in both modes with no clock cell swapped; the first 1.1 build's failures are recorded
+     - release 1.1 build passes setup (+10.9 ps) and hold in both modes with no clock cell swapped; the first 1.1 build's failures are recorded
    * - PR-3
      - A top balanced to 1.0's mean clock arrivals meets a block whose mean has moved. A
        uniform 26 ps shift at SS takes ``scan_in`` hold from 3.4 to about -15 ps.
      - medium
-     - The tree keeps 1.0's buffer flavors and trunk, the clock-tree stage pads the ``core_clk``
-       root until its estimated mean matches 1.0's, and each clock's mean at SS, TT and FF is
-       compared with 1.0's.
+     - The tree keeps 1.0's buffer flavors and trunk, and the clock-tree stage pads the
+       ``core_clk`` root on its estimate. The rerouting ECO then times every pair of port buffer
+       size and root pad on the extracted tree and keeps the pair closest to 1.0's means at SS
+       and FF. Each clock's mean at SS, TT and FF is compared with 1.0's.
      - mean arrivals of the release 1.1 run against ``doc/integration.rst`` of 1.0
        (``runs/release-1.1.rst``)
-     - open: the release 1.1 build's ``core_clk`` means lie 7.4 to 8.5 ps before 1.0's, since the pads' target was calibrated on the candidate, whose estimate moved differently after extraction; the integration notes give the new means and hold margins
+     - passes: ``core_clk`` 311.3, 247.4 and 215.0 ps against 307.0, 246.7 and 216.6 (+4.3,
+       +0.7 and -1.6 ps), ``apb_pclk`` within 2.8 ps; the build of ``052de45``, with the
+       clock-tree pads alone, missed by 7.4 to 8.5 ps
    * - PR-4
      - The area target lies below what the margins allow. Route 3 reached 8,754 um2 only with
        weaker hold margins and no raised SRAM hold check.
@@ -256,7 +259,7 @@ top's use of the block's clock means.
        SRAM-input hold buffers (134 um2), with every margin of 1.0 kept.
      - breakdown of 1.0 (``runs/power-1.0.rst``, ``runs/recovery-1.1.rst``) and the release 1.1
        run
-     - area met by the release 1.1 build, 8,734.94 um2 against at most 8,864; power met, 17.50 mW against at most 18.24
+     - area met by the release 1.1 build, 8,779.42 um2 against at most 8,864; power met, 17.52 mW against at most 18.24
    * - PR-5
      - Power figures at the kit's corners are read as a worst case, or the SRAM's typical-only
        power as a signed-off figure. The kit's FF corner is at 0 C, so no corner bounds leakage.
@@ -281,15 +284,21 @@ top's use of the block's clock means.
        would have put the latest register near 400 ps, because the split stages under the
        gated branches' slow leaves were 20 ps deep.
      - high
-     - Slow leaves are divided at their own depth, and root pads restore the mean against a
-       target from the candidate.
+     - Slow leaves are divided at their own depth, root pads restore the mean against a target
+       from the candidate, and the rerouting ECO trims it on the extracted tree (see PR-3).
      - own clock check and the sign-off means of the release 1.1 build
-     - open: latest register 368.9 ps, but the means lie 7.4 to 8.5 ps early (see PR-3)
+     - passes: latest register 381.0 ps at SS, means within 5 ps of 1.0's (see PR-3)
    * - PR-8
      - A port's hold margin depends on where its registers' leaves sit against the mean, which
-       no flow step holds to 1.0's figure. The residual stream inputs keep 52.5 and 11.6 ps at
-       SS and FF in the release 1.1 build, against 92.7 and 33.7 ps in 1.0.
+       no flow step holds to 1.0's figure. The residual stream inputs kept 52.5 and 11.6 ps at
+       SS and FF in the build of ``052de45``, against 92.7 and 33.7 ps in 1.0.
      - medium
-     - not fixed: repair the input hold to 1.0's margins where setup allows, in a build of its own
+     - The rerouting ECO times the data ports without their drivers, as the view check does,
+       and delays each register input that a port reaches under 1.0's margin for its interface
+       (plus 2 ps), where setup keeps 40 ps. It reads the extracted parasitics ahead of the
+       constraints, because the register that the port budgets count from is picked when they
+       are read, and on bare pins it picked one with a late arrival of 350.0 ps at SS against
+       a mean of 299.6 ps.
      - ``make view-check`` of the release 1.1 build
-     - open
+     - passes: residual stream inputs 112.4 and 39.2 ps at SS and FF against 92.7 and 33.7, with
+       607 delay buffers; every other port at or above 1.0's margin

@@ -10,9 +10,10 @@ resets and scan ports and its two supplies, and time it at the top with its timi
 Each table below names the run that gave its figures. Release 1.0 (commit ``31720aa``) is the
 signed-off block, built by one ``make signoff`` from an empty build folder
 (``runs/release-1.0.rst``), and its views are those of that commit. The views now under
-``views/`` are those of the release 1.1 build (commit ``052de45``), which recovers power and area
-with the same outline, pins and scan. Its ``core_clk`` means lie 7 to 9 ps earlier than 1.0's,
-so it is not a drop-in replacement for 1.0, and it is not released (``runs/release-1.1.rst``).
+``views/`` are those of the release 1.1 build (commit ``7c48a45``), which recovers power and
+area with the same outline, pins and scan. Its clock means lie within 5 ps of 1.0's and every
+port keeps at least 1.0's hold margin, so it replaces 1.0 at a top balanced to 1.0
+(``runs/release-1.1.rst``).
 Where the two differ for the top, both are given. Where an open item touches the top, it is
 given below.
 
@@ -167,23 +168,24 @@ and the 5% OCV of sign-off.
      - Insertion at FF, nominal, min to max
      - Mean arrival at SS, TT, FF
    * - ``core_clk``
-     - 256.6 to 340.8
-     - 177.5 to 255.2
-     - 299.6, 238.7, 208.1
+     - 270.3 to 355.6
+     - 185.2 to 263.6
+     - 311.3, 247.4, 215.0
    * - ``apb_pclk``
-     - 86.3 to 96.0
-     - 57.5 to 65.0
-     - 119.4, 89.5, 74.1
+     - 86.4 to 96.0
+     - 57.6 to 65.0
+     - 119.5, 89.6, 74.2
 
-The release 1.1 build moves the ``core_clk`` mean 7.4 ps earlier at SS, 8.0 ps at TT and 8.5 ps
-at FF, more than the 5 ps that a top balanced to release 1.0 can take without a change. This is an
-interface change: balance your ``core_clk`` tree to the means above, and take the port hold
-margins of 1.1 below, which count from them. The ``apb_pclk`` means move by 2.1 to 2.9 ps,
-earlier. The latest ``core_clk`` register arrives at 368.9 ps at SS.
+The release 1.1 build moves the ``core_clk`` mean 4.3 ps later at SS, 0.7 ps later at TT and
+1.6 ps earlier at FF, and the ``apb_pclk`` means 2.0 to 2.8 ps earlier, within the 5 ps that a
+top balanced to release 1.0 takes without a change. Its port hold margins, which count from its
+own means, are given below. The latest ``core_clk`` register arrives at 381.0 ps at SS. The
+``core_clk`` port now drives a BUFx6f in place of a BUFx16f, so the clock pin's capacitance in
+the SS model falls from 2.875 to 1.731 fF, a lighter load on your clock driver.
 
 The insertion delays are the rising-edge values of the models' clock tree paths, which
 ``make view-check`` finds equal to the block's own register clock pins. The mean arrivals are
-those of route 5's sign-off run. The specification holds the latest ``core_clk`` register arrival
+those of the sign-off runs of route 5 and of the release 1.1 build. The specification holds the latest ``core_clk`` register arrival
 at SS to 400 ps, with the port driver and OCV, so that you can balance the block with a short
 trunk. Route 5 meets it at 373.9 ps (``make clock-check``).
 
@@ -353,8 +355,9 @@ through a lock-up latch. You may join the chains of the eight copies end to end 
 separate top-level pins. In functional mode, hold ``scan_en`` and ``scan_mode`` low.
 
 The release 1.1 build's hold margins count from its own means. Every port keeps at least
-release 1.0's margin except the residual stream inputs, which keep 52.5 ps at SS and 11.6 ps at
-FF against 1.0's 92.7 and 33.7 ps.
+release 1.0's margin at SS and FF. The rerouting ECO delays each register input that an input
+port reaches under 1.0's margin for its interface, so the residual stream inputs keep 112.4 ps at
+SS and 39.2 ps at FF against 1.0's 92.7 and 33.7 ps.
 
 .. list-table:: Hold at the ports (release 1.1 build, ``make view-check``, ps)
    :header-rows: 1
@@ -365,45 +368,55 @@ FF against 1.0's 92.7 and 33.7 ps.
      - Earliest clock-to-output at SS
      - Earliest clock-to-output at FF
    * - residual stream inputs
-     - 52.5
-     - 11.6
+     - 112.4
+     - 39.2
      -
      -
    * - ``s_axis_tready``
-     - 123.5
-     - 52.7
-     - 421.8
-     - 264.7
+     - 122.9
+     - 52.5
+     - 436.4
+     - 272.8
    * - ``m_axis_tready``
-     - 80.3
-     - 18.9
+     - 104.5
+     - 29.7
      -
      -
    * - whitening stream outputs
-     - 135.6
-     - 65.6
-     - 434.5
-     - 278.3
+     - 134.8
+     - 64.8
+     - 448.9
+     - 285.8
    * - APB inputs
-     - 53.7
-     - 19.0
+     - 72.3
+     - 27.0
      -
      -
    * - APB outputs
-     - 116.3
-     - 52.0
+     - 116.1
+     - 51.9
      - 221.1
      - 125.0
    * - ``scan_in[7:0]``
-     - 16.8
-     - 5.0
+     - 28.0
+     - 6.3
      -
      -
    * - ``scan_out[7:0]``
-     - 173.3
-     - 84.7
-     - 474.2
-     - 298.3
+     - 172.1
+     - 84.3
+     - 488.1
+     - 306.4
+   * - ``scan_in[8]``
+     - 103.2
+     - 59.0
+     -
+     -
+   * - ``scan_out[8]``
+     - 290.7
+     - 139.9
+     - 404.9
+     - 217.6
 
 Supplies
 --------
@@ -452,7 +465,7 @@ The sign-off command and the idle-power check give it at TT.
      - Run
    * - total on the sustained workload
      - 41.66 mW
-     - 39.34 mW
+     - 39.35 mW
      - sign-off runs
    * - of which the six SRAMs
      - 21.83 mW
@@ -468,7 +481,7 @@ The sign-off command and the idle-power check give it at TT.
      - idle-power checks
    * - eight copies on the sustained workload
      - 333.3 mW
-     - 314.7 mW
+     - 314.8 mW
      - eight times the total
 
 Idle means ``s_axis_tvalid`` low and the APB quiet, with no RBG pending. The idle-power check
@@ -495,19 +508,19 @@ Budget the top's power from your own corners and activity.
      - 0.63 V, 100 C
      - 17.748
      - 1.415
-     - 14.361
-     - 0.424
+     - 14.369
+     - 0.423
    * - TT
      - 0.70 V, 25 C
      - 19.773
      - 0.213
-     - 17.444
+     - 17.457
      - 0.056
    * - FF
      - 0.77 V, 0 C
      - 26.074
      - 0.135
-     - 22.856
+     - 22.878
      - 0.035
 
 The SRAM has a typical view only (0.70 V, 25 C). Its Liberty power on the workload is 3.693 mW at

@@ -5,12 +5,197 @@ Release 1.1 takes release 1.0's block through the recovery flow of ``runs/recove
 placement repair with buffers up to BUFx8, BUFx12f register leaves, SRAM clocks one tree stage
 earlier, a threshold-voltage swap-back in the final ECO, and, since the flow alone missed the
 power target, clock gates for the two row registers of the MAC array, with the clock-tree stage
-changed to keep the tree's depth and mean. The release 1.1 build meets the power and area
-targets and passes sign-off, but its ``core_clk`` means moved by 7.4 to 8.5 ps and the residual
-stream inputs lost hold margin, so it is not a drop-in replacement for 1.0 and is not released.
+changed to keep the tree's depth and mean. The build of ``052de45`` met the power and area
+targets and passed sign-off, but its ``core_clk`` means moved by 7.4 to 8.5 ps and the residual
+stream inputs lost hold margin. From ``f30b8fb`` on, the rerouting ECO trims the ``core_clk``
+mean on the extracted tree and restores release 1.0's hold margin at every input port. The
+release 1.1 build meets every target of 1.1.
 
 Release 1.1 build
 -----------------
+
+``make signoff`` of commit ``7c48a45`` in a clean checkout, with ``build`` linked to an empty
+folder, ended::
+
+   SIGNOFF PASS nice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   RESET CHECK PASS
+   slvt share: 1992 of 67297 logic cells are SLVT (3.0%, limit 32%); LVT 4602, RVT 60703
+   pass  utilization of cells and macros 54.5% (target 52% at freeze, placement buffers allowed)
+   scan shift: PASS 9 chains, 7176 flops, 1016 shifts (166 s)
+   IDLE POWER FAIL
+   clock report: PASS
+   view check: PASS
+   own checks failed: power-check
+   make signoff exit 2 after 19696 s
+
+The idle-power check failed because Verilator did not finish building its bench: while the
+check ran, the power breakdown of ``runs/power-1.1.rst`` was started from another checkout on
+the same build folder, and both built the bench in ``build/idle-power/sim`` at once. The
+breakdown was stopped. The check has no fault in it, but this build is not one ``make signoff``
+that passed every own check. ``make power-check``, run alone in the same checkout and build
+folder after ``make signoff`` had ended, took 876 s and ended::
+
+   idle power: window      from ns      to ns   cycles  cells mW  macros mW  total mW  unannotated
+   idle power: load         3499.6   347689.6   344190    17.410      3.690    21.100        0.00%
+   idle power: idle       347989.6   352789.6     4800     0.857      0.773     1.630        0.00%
+   idle power: idle standard-cell power is 4.92% of the workload's (limit 15%)
+   IDLE POWER PASS
+   idle power: the busy window failed the limit, as it must
+
+These are the figures of the build before, to the last digit. Every other own check also ran
+its bad input in ``make signoff``, and each failed as it must; the idle-power check's bad input
+ran in the second run. ``make power-breakdown`` shares that folder with the idle-power check,
+and the two must not run at once.
+
+``make signoff`` took 19,696 s (328.3 minutes). This machine ran the flow more than twice as
+slowly as the machines of the builds before: detailed routing took 61.8 minutes against 24.1
+for release 1.0, on the same 14 threads, and the rerouting ECO 76.4 minutes. A CI rehearsal ran
+beside its first 32 minutes. The parts, from the stage logs: scan insertion to the clock trees
+14.1 minutes, global routing and its repair 42.9, detailed routing 61.8, the rerouting ECO 76.4,
+fill, parasitics, threshold-voltage ECO, GDS and views 34.1, the sign-off run 69.6, and
+synthesis and the own checks together 29.4.
+
+``signoff run signoff/nice.toml --release`` was started in the same checkout after ``make signoff``
+had ended, and had not ended when this record was written.
+
+The build before it reran the stages from the rerouting ECO on, in a copy of the build folder
+of ``052de45``, with the flow of ``f30b8fb`` (the copied ECO script differed from it in one
+comment). Its sign-off run failed only ``rebuilt``, since that checkout still held the views of
+``052de45``, and every own check passed. Commit ``18eec20`` holds the views that it wrote.
+The release build repeated it: the same rerouting and threshold-voltage ECO lines, the views
+byte for byte (the sign-off ``rebuilt`` check against the views of ``18eec20``), the same
+layout picture byte for byte, and the same sign-off figures (``runs/signoff.csv``).
+
+A clean build of ``18eec20`` came between the two. It was cut off during its sign-off run when
+its machine was stopped, and its build folder was lost with the machine. Up to then its
+rerouting and threshold-voltage ECO lines, its final DEF and netlist and its views equalled
+those of the build before, and every sign-off check that had ended had passed. Commit
+``7c48a45`` changes only ``scripts/power_breakdown.py``, which no build stage reads.
+
+.. image:: release-1.1.png
+
+The picture was drawn by ``scripts/layout_picture.py`` from the release build's final database.
+
+The rerouting ECO read the routed database's extraction ahead of the constraints. The
+``core_clk`` mean stood at 300.0 ps at SS and 208.4 ps at FF against release 1.0's 307.0 and
+216.6 ps, and the ECO timed each pair of port buffer and root pad::
+
+   eco: port buffer BUFx16f_ASAP7_75t_SL, root pad BUFx12f_ASAP7_75t_SL: core_clk mean 312.9 ps at SS and 216.8 ps at FF
+   eco: port buffer BUFx12f_ASAP7_75t_SL, root pad BUFx12f_ASAP7_75t_SL: core_clk mean 310.8 ps at SS and 215.3 ps at FF
+   eco: port buffer BUFx6f_ASAP7_75t_SL, root pad BUFx12f_ASAP7_75t_SL: core_clk mean 310.8 ps at SS and 214.3 ps at FF
+   eco: port buffer BUFx4f_ASAP7_75t_SL, root pad BUFx12f_ASAP7_75t_SL: core_clk mean 314.4 ps at SS and 215.6 ps at FF
+   eco: port buffer BUFx6f_ASAP7_75t_SL and root pad BUFx12f_ASAP7_75t_SL stay, core_clk mean 3.8 ps off its targets
+
+(four of its twelve lines). Sign-off then measured 311.3, 247.4 and 215.0 ps at SS, TT and FF,
+0.5 ps later at SS and 0.7 ps later at FF than the ECO's figure for the pair that it kept. No
+stage added less than 12.8 ps at SS, so the SS mean lies 4.3 ps after 1.0's, within the 5 ps of
+the target. The same ECO found 287 register inputs that input ports reached under 1.0's hold
+margin of their interface plus 2 ps, and gave them 607 BUFx2 delay buffers in three rounds::
+
+   eco: port hold round 0, 285 register inputs delayed, 285 buffers
+   eco: port hold round 1, 258 register inputs delayed, 543 buffers
+   eco: port hold round 2, 64 register inputs delayed, 607 buffers
+
+It also split the five slow clock leaves of the build before, added 39 hold buffers and routed
+the block again. The threshold-voltage ECO then ended at 10.9 ps of setup at SS with the SRAM
+checks raised::
+
+   eco: threshold 80 ps, 27008 cells slowed, 1231 taken back, setup 11.6 ps at SS
+   eco: threshold 60 ps, 15085 cells slowed, 4597 taken back, setup 10.0 ps at SS
+   eco: threshold 35 ps, 5370 cells slowed, 5368 taken back, setup 10.0 ps at SS
+   eco: threshold 25 ps, 5559 cells slowed, 5558 taken back, setup 10.0 ps at SS
+   eco: floor round 0, 1 endpoints under 10 ps, setup 10.9 ps at SS
+
+(the 45 ps line is left out). It swapped 80,004 cells in all. The trim made the stage run for
+2,554 s, against about 1,500 s before, since each of the four port buffers costs one reading of
+the SPEF.
+
+Release 1.0 against 1.1
+-----------------------
+
+The 1.1 figures are the release build's. The breakdown of ``runs/power-1.1.rst`` was taken from
+its final database, and the port hold figures from its ``make view-check``.
+
+=============================================  ====================  ====================  ====================
+Figure                                         Release 1.0           build of 052de45      Release 1.1 build
+=============================================  ====================  ====================  ====================
+placed cells                                   68,844                66,687                67,297
+hold buffers                                   6,251                 4,701                 5,310
+cell area (um2)                                9,138.66              8,734.94              8,779.42
+utilization                                    55.5%                 54.3%                 54.5%
+standard cells on the workload, sign-off (mW)  19.83                 17.50                 17.52
+clock network, sequential, combinational (mW)  4.49, 6.60, 8.75      3.59, 5.86, 8.06      3.60, 5.86, 8.06
+register clock pins, breakdown at TT (mW)      4.523                 3.829                 3.829
+standard cells, breakdown at TT (mW)           19.773                17.444                17.457
+idle-power check, workload and idle (mW)       19.810, 1.117         17.410, 0.857         17.410, 0.857
+setup, SS, extracted (ps)                      +20.5                 +12.5                 +10.9
+hold, FF and SS (ps)                           +5.3, +16.6           +6.9, +20.2           +8.8, +32.5
+latest core_clk register, SS (ps)              373.9                 368.9                 381.0
+core_clk mean arrival, SS, TT, FF (ps)         307.0, 246.7, 216.6   299.6, 238.7, 208.1   311.3, 247.4, 215.0
+apb_pclk mean arrival, SS, TT, FF (ps)         122.3, 91.9, 76.2     119.4, 89.5, 74.1     119.5, 89.6, 74.2
+port registers from their mean, SS (ps)        10.8                  18.0                  18.5
+residual stream input hold, SS and FF (ps)     92.7, 33.7            52.5, 11.6            112.4, 39.2
+clock-pin slew, TT (ps)                        46.8                  52.0                  54.1
+SLVT share of cells                            22.9%                 3.0%                  3.0%
+static IR drop, worse rail                     0.657%                0.758%                0.771%
+make signoff, clean build (minutes)            128.5                 157.6                 328.3
+=============================================  ====================  ====================  ====================
+
+Hold at the ports, release 1.1 build against 1.0, at SS and FF without the port drivers
+(``make view-check``):
+
+=========================  ==============  ==============
+Ports                      Release 1.0     Release 1.1
+=========================  ==============  ==============
+residual stream inputs     92.7, 33.7      112.4, 39.2
+``s_axis_tready``          114.1, 46.6     122.9, 52.5
+``m_axis_tready``          68.3, 15.5      104.5, 29.7
+whitening stream outputs   114.2, 55.9     134.8, 64.8
+APB inputs                 40.1, 14.2      72.3, 27.0
+APB outputs                94.5, 44.3      116.1, 51.9
+``scan_in[7:0]``           12.4, 3.4       28.0, 6.3
+``scan_out[7:0]``          144.5, 73.4     172.1, 84.3
+``scan_in[8]``             78.9, 39.4      103.2, 59.0
+``scan_out[8]``            207.7, 107.8    290.7, 139.9
+=========================  ==============  ==============
+
+Verdicts
+--------
+
+* Power: met. Sign-off gives 17.52 mW of standard cells against at most 18.24 mW (11.7% below
+  1.0), and the idle-power check 17.410 mW against at most 18.225 mW (12.1% below).
+  Idle is 4.92% of the workload. Against the build of ``052de45``, the breakdown at TT
+  rose by 0.013 mW: the hold buffers from 0.195 to 0.199 mW with the 607 delay buffers behind
+  the input ports, and the clock tree buffers from 3.564 to 3.574 mW with the root pad.
+* Area: met, 8,779.42 um2 against at most 8,864 (3.9% below 1.0). The delay buffers behind the
+  input ports add 44.3 um2.
+* Drop-in: met. The ``core_clk`` means lie 4.3 ps after 1.0's at SS, 0.7 ps after at TT and
+  1.6 ps before at FF, and the ``apb_pclk`` means 2.0 to 2.8 ps before. The ``core_clk`` port
+  buffer is now a BUFx6f, so the clock pin's capacitance in the models falls from 2.875 to
+  1.731 fF at SS.
+* Port hold: met. Every port keeps at least 1.0's margin at SS and FF (table above).
+* Insertion 381.0 ps, port registers within 18.5 ps of their mean and SLVT share 3.0%: met.
+* Setup +10.9 ps at SS, above the repair stage's floor of 10 ps. Hold +8.8 ps at FF in both
+  modes.
+* Sign-off: SIGNOFF PASS, 29 passed, and every own check passed on the build's database, but
+  not in one ``make signoff``: its idle-power check failed when a second run built the same
+  simulation folder at once, and passed when run again alone (see above). One ``make signoff``
+  that passes every own check has still to be run.
+
+Not run
+-------
+
+* The sign-off DRC ran on 76 of the die's 378 windows, and 44,695 markers in 17 rules that
+  stock blocks also break were not judged.
+* Every SRAM figure is an estimate: the SRAM has a typical-only timing and power view.
+* Scan reordering and gating of the sequencer's write data, two of the candidate ideas of the
+  recovery, were not tried.
+
+Earlier builds
+--------------
+
+Build of 052de45
+~~~~~~~~~~~~~~~~
 
 ``make signoff`` of commit ``052de45`` in a clean checkout, with ``build`` linked to an empty
 folder, ended::
@@ -42,10 +227,9 @@ The build before it, of ``6f3939c``, ran the same flow on the same sources and e
 Its one failure was ``rebuilt``: the committed timing models were the candidate's. Commit
 ``052de45`` holds the models that it wrote and nothing else new, and the release build
 repeated it exactly: the same rerouting and threshold-voltage ECO lines, the same final DEF and
-views byte for byte, and the same sign-off figures. Its ``make signoff`` is the release 1.1
-build.
+views byte for byte, and the same sign-off figures.
 
-.. image:: release-1.1.png
+.. image:: release-1.1-052de45.png
 
 The picture was drawn by ``scripts/layout_picture.py`` from the final database of ``6f3939c``.
 
@@ -59,76 +243,27 @@ setup at SS with the SRAM checks raised::
    eco: threshold 35 ps, 5390 cells slowed, 5389 taken back, setup 12.5 ps at SS
    eco: threshold 25 ps, 5566 cells slowed, 5565 taken back, setup 12.5 ps at SS
 
-Release 1.0 against 1.1
------------------------
+Its verdicts, beside power and area (met, in the table above):
 
-The 1.1 figures are the release build's, which equal those of ``6f3939c``. The breakdown of
-``runs/power-1.1.rst`` and the own checks' port figures were taken from the database of
-``6f3939c``, whose final DEF the release build repeats.
-
-=============================================  ====================  ====================  ====================
-Figure                                         Release 1.0           1.1 candidate         Release 1.1 build
-=============================================  ====================  ====================  ====================
-placed cells                                   68,844                67,811                66,687
-hold buffers                                   6,251                 5,251                 4,701
-cell area (um2)                                9,138.66              8,816.93              8,734.94
-utilization                                    55.5%                 54.9%                 54.3%
-standard cells on the workload, sign-off (mW)  19.83                 18.42                 17.50
-clock network, sequential, combinational (mW)  4.49, 6.60, 8.75      4.04, 6.34, 8.03      3.59, 5.86, 8.06
-register clock pins, breakdown at TT (mW)      4.523                 4.361                 3.829
-standard cells, breakdown at TT (mW)           19.773                18.358                17.444
-idle-power check, workload and idle (mW)       19.810, 1.117         18.410, 0.877         17.410, 0.857
-setup, SS, extracted (ps)                      +20.5                 +10.1                 +12.5
-hold, FF and SS (ps)                           +5.3, +16.6           +8.6, +36.3           +6.9, +20.2
-latest core_clk register, SS (ps)              373.9                 376.5                 368.9
-core_clk mean arrival, SS, TT, FF (ps)         307.0, 246.7, 216.6   305.6, 245.4, 215.2   299.6, 238.7, 208.1
-apb_pclk mean arrival, SS, TT, FF (ps)         122.3, 91.9, 76.2     119.9, 89.9, 74.4     119.4, 89.5, 74.1
-port registers from their mean, SS (ps)        10.8                  9.2                   18.0
-residual stream input hold, SS and FF (ps)     92.7, 33.7            101.5, 33.6           52.5, 11.6
-clock-pin slew, TT (ps)                        46.8                  51.0                  52.0
-SLVT share of cells                            22.9%                 4.2%                  3.0%
-static IR drop, worse rail                     0.657%                0.659%                0.758%
-make signoff, clean build (minutes)            128.5                 none                  157.6
-=============================================  ====================  ====================  ====================
-
-The build of ``6f3939c`` took 143 minutes beside other runs on the machine.
-
-Verdicts
---------
-
-* Power: met. Sign-off gives 17.50 mW of standard cells against at most 18.24 mW (11.7% below
-  1.0), and the idle-power check 17.410 mW against at most 18.225 mW (12.1% below). Idle is 4.92%
-  of the workload. Against the candidate, the register clock pins took 0.53 mW less and the
-  clock tree buffers 0.45 mW less.
-* Area: met, 8,734.94 um2 against at most 8,864 (4.4% below 1.0).
-* Drop-in: missed. The ``core_clk`` means lie 7.4, 8.0 and 8.5 ps before 1.0's at SS, TT and FF.
+* Drop-in: missed. The ``core_clk`` means lay 7.4, 8.0 and 8.5 ps before 1.0's at SS, TT and FF.
   The clock-tree stage padded the root to a target taken from the candidate, whose mean fell by
   29.1 ps at SS from the clock-tree estimate to sign-off. This build's fell by 35.5 ps, and at FF
   it rose by 9.4 ps against the candidate's 15.7 ps, so the estimate's offset was not the
-  candidate's. The cause was not found. The ``apb_pclk`` means moved by 2.1 to 2.9 ps. The
-  integration notes give the new means and the hold margins from them.
+  candidate's. The cause of the difference was not found; the rerouting ECO now measures the
+  mean on the extracted tree instead. The ``apb_pclk`` means moved by 2.1 to 2.9 ps.
 * Port hold: missed at the residual stream inputs, 52.5 ps at SS and 11.6 ps at FF against 1.0's
-  92.7 and 33.7 ps, with 9.6 ps of setup at SS at their port budget. At FF the worst of them,
-  ``s_axis_tdata[124]``, is captured by ``u_stream_in/re_write_data[124]``, clocked at
-  214.2 ps, 21.5 ps after the register that the port budget counts from (192.7 ps). That
-  branch passes ``delaybuf_12_core_clk``, a delay buffer of the tree builder, and the data path
-  holds the port buffer and three hold buffers, 50.4 ps. Every other port keeps at least 1.0's
-  margin.
-* Insertion 368.9 ps, port registers within 18.0 ps of their mean and SLVT share 3.0%: met.
-* Setup +12.5 ps at SS, above the repair stage's floor of 10 ps. Hold +6.9 ps at FF in both
-  modes.
+  92.7 and 33.7 ps. At FF the worst of them, ``s_axis_tdata[124]``, is captured by
+  ``u_stream_in/re_write_data[124]``, clocked at 214.2 ps, 21.5 ps after the register that the
+  port budget counts from (192.7 ps). That branch passes ``delaybuf_12_core_clk``, a delay buffer
+  of the tree builder, and the data path holds the port buffer and three hold buffers, 50.4 ps.
+  266 of the 267 residual stream inputs were under 33.7 ps at FF. This record first gave 9.6 ps
+  of setup at SS at these ports. Timed again on that build's final database at SS alone, with
+  the port drivers, the worst of them, ``s_axis_tvalid``, has 209.8 ps, and the data inputs
+  303 ps or more.
+* Insertion 368.9 ps, port registers within 18.0 ps of their mean, SLVT share 3.0%, setup
+  +12.5 ps at SS and hold +6.9 ps at FF: met.
 
-Not run
--------
-
-* ``signoff run signoff/nice.toml --release``. Release 1.1 misses the drop-in and port-hold
-  targets, so it is not released, and the release run was left out.
-* Another attempt at the means and the residual stream inputs' hold. A fix would calibrate the
-  root pads on this build, keep the port registers' leaves near the mean, and repair input hold
-  to 1.0's margins where setup allows. It needs a clean build of its own.
-
-Earlier builds
---------------
+The ``--release`` run was not made for it.
 
 First clean build
 ~~~~~~~~~~~~~~~~~

@@ -178,9 +178,9 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0
      - 0 router markers; DRC passes
      - 8,735
-     - ``release-1.1.rst``, ``power-1.1.rst``
-   * - release 1.1 build, clean build of ``052de45``
-     - GDS, views, full sign-off run and own checks, SIGNOFF PASS; repeats ``6f3939c`` exactly
+     - ``release-1.1.rst``
+   * - release 1.1, clean build of ``052de45``
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS; repeats ``6f3939c`` exactly; means and residual input hold missed
      - +12.5 (extracted, after the swap-back)
      - 0
      - +6.9 (FF, both modes)
@@ -188,3 +188,21 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers; DRC passes
      - 8,735
      - ``release-1.1.rst``
+   * - release 1.1, ``f30b8fb``'s ECOs on the routed database of ``052de45`` (mean trim, input port hold)
+     - rerouting ECO to views, sign-off run and own checks; SIGNOFF FAIL (rebuilt only, old views in that checkout)
+     - +10.9 (extracted, after the swap-back)
+     - 0
+     - +8.8 (FF, both modes)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,779
+     - ``release-1.1.rst``
+   * - release 1.1 build, clean build of ``7c48a45``
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS; idle-power check failed by a collision with a second run on the build folder, passed alone; repeats the ECOs of ``f30b8fb`` exactly
+     - +10.9 (extracted, after the swap-back)
+     - 0
+     - +8.8 (FF, both modes)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,779
+     - ``release-1.1.rst``, ``power-1.1.rst``

@@ -99,7 +99,7 @@ stage is redone when the content of its inputs changes, and saves its database i
 |---|---|
 | `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, detailed placement and its timing report |
 | `make cts` | clock trees, with slow leaves divided and the `core_clk` root padded to its mean, and setup and hold repair at SS and FF |
-| `make route` | global routing with repair, repair repeated on new routes until it passes, detailed routing to no marker, and the rerouting ECO, which splits slow clock leaves, buffers the last hold and slew misses and routes again, or passes a clean database on |
+| `make route` | global routing with repair, repair repeated on new routes until it passes, detailed routing to no marker, and the rerouting ECO, which trims the `core_clk` mean with the port buffer and a root pad, splits slow clock leaves, delays register inputs under their port's hold margin, buffers the last hold and slew misses and routes again, or passes a clean database on |
 | `make gds` | fill and parasitics, the threshold-voltage ECO, the final database and netlist, the GDS and its picture |
 | `make views` | abstract LEF, timing models at SS and FF, netlist, the SDC of both modes and the SPEF in `build/flow/views` |
 | `make commit-views` | copies the abstract and both timing models to `views/`, which sign-off holds to the ones just built |
@@ -151,32 +151,45 @@ in 128.5 minutes (SIGNOFF PASS, own checks passed) and by `signoff run signoff/n
 commit in a clean folder, link `build` to an empty folder and run `make signoff`. The
 threshold-voltage swap-back and the other flow changes of 1.1 are not in it.
 
-Release 1.1 (power and area recovery, not released): the flow uses repair buffers up to BUFx8,
-BUFx12f register leaves, SRAM clocks one tree stage earlier, slow leaves divided at their own
-depth, root pads that set the `core_clk` mean, and a threshold-voltage swap-back after routing
-(`runs/recovery-1.1.rst`, with the breakdown of 1.0 in `runs/power-1.0.rst`). The RTL gives each
-row register of the MAC array its own clock gate, since those registers loaded in 1% of the cycles
-in which the array clock ran (`runs/enable-activity.rst`). The release 1.1 build, commit
-`052de45`, gave SIGNOFF PASS with every own check passing in one `make signoff` from an empty build folder (`runs/release-1.1.rst`), and `views/` holds its models. It meets
-the power and area targets, but its `core_clk` means moved by more than 5 ps and the residual
-stream inputs lost hold margin, so it is not a drop-in replacement for 1.0 and was not released.
+Release 1.1 (power and area recovery): the flow uses repair buffers up to BUFx8, BUFx12f
+register leaves, SRAM clocks one tree stage earlier, slow leaves divided at their own depth, root
+pads that set the `core_clk` mean, and a threshold-voltage swap-back after routing
+(`runs/recovery-1.1.rst`, with the breakdown of 1.0 in `runs/power-1.0.rst`). The rerouting ECO
+trims the `core_clk` mean to 1.0's on the extracted tree and restores 1.0's hold margin at every
+input port. The RTL gives each row register of the MAC array its own clock gate, since those
+registers loaded in 1% of the cycles in which the array clock ran (`runs/enable-activity.rst`).
+The release 1.1 build, one `make signoff` of commit `7c48a45` from an empty build folder, gave
+SIGNOFF PASS and passed every own check but the idle-power check. That check failed only because
+a power breakdown was started on the same build folder while it ran, and both built their
+simulation in `build/idle-power/sim` at once; run again alone on the same folder, it passed with
+the same figures as the build before. The `--release` run had not ended when this record was written (`runs/release-1.1.rst`), and `views/` holds
+its models. It is a drop-in replacement for 1.0: the means lie within 5 ps of 1.0's and
+every port keeps at least 1.0's hold margin.
 
 | Target of 1.1 | Bar | Release 1.1 build | Verdict |
 |---|---|---|---|
-| Standard-cell power on the workload, TT | at most 18.24 mW in sign-off and 18.225 mW in the idle-power check (8% below 1.0) | 17.50 mW and 17.410 mW (11.7% and 12.1% below) | met |
+| Standard-cell power on the workload, TT | at most 18.24 mW in sign-off and 18.225 mW in the idle-power check (8% below 1.0) | 17.52 mW and 17.410 mW (11.7% and 12.1% below) | met |
 | Idle standard-cell power | at most 15% of the workload | 4.92% | met |
-| Cell area | at most 8,864 um2 (3% below 1.0) | 8,734.94 um2 (4.4% below) | met |
-| Mean clock arrival at SS, TT and FF | within 5 ps of 1.0 | `core_clk` 7.4, 8.0 and 8.5 ps earlier; `apb_pclk` 2.1 to 2.9 ps earlier | missed |
-| Port hold | at least 1.0's margin at every port | all but the residual stream inputs, 52.5 and 11.6 ps at SS and FF against 92.7 and 33.7 ps | missed |
-| Insertion, port registers, SLVT | at most 400 ps, within 30 ps, at most 32% | 368.9 ps, 18.0 ps, 3.0% | met |
-| Setup | at least the repair floor of 10 ps | +12.5 ps at SS | met |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 passed, own checks passed | met |
+| Cell area | at most 8,864 um2 (3% below 1.0) | 8,779.42 um2 (3.9% below) | met |
+| Mean clock arrival at SS, TT and FF | within 5 ps of 1.0 | `core_clk` 311.3, 247.4, 215.0 ps (+4.3, +0.7, -1.6); `apb_pclk` 2.0 to 2.8 ps earlier | met |
+| Port hold | at least 1.0's margin at every port | every port; residual stream inputs 112.4 and 39.2 ps at SS and FF against 92.7 and 33.7 | met |
+| Insertion, port registers, SLVT | at most 400 ps, within 30 ps, at most 32% | 381.0 ps, 18.5 ps, 3.0% | met |
+| Setup | at least the repair floor of 10 ps | +10.9 ps at SS | met |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 passed; every own check passed, the idle-power check in a second run | met, but not in one `make signoff` |
 
-Open: nothing in `signoff/pending`. Release 1.1 misses the drop-in target, with the `core_clk`
-means 7.4 to 8.5 ps early, and the residual stream inputs' hold margin, in one attempt each
-(`runs/release-1.1.rst`). The `--release` run of 1.1 was not made, since it is not released.
-Weaknesses that pass but are listed: the scan inputs of
-chains 0 to 7 leave 3.4 ps of hold at FF at their port budget without the port driver, set by a
-first scan flop on a twice-split clock leaf (`doc/integration.rst`); the mutant count in CI
+The build of `052de45`, before the trim, met power and area but missed the means (7.4 to 8.5 ps
+early) and the residual stream inputs' hold (52.5 and 11.6 ps); `runs/release-1.1.rst` keeps
+its record.
+
+Open: nothing in `signoff/pending`. The release 1.1 build has still to be repeated by one
+`make signoff` that passes every own check with nothing else on its build folder; the machine of
+this build took 328 minutes for it. `make power-breakdown` shares its simulation folder with the
+idle-power check, so the two must not run at once. Weaknesses that pass but are listed: the `core_clk` mean at
+SS lies 4.3 ps after 1.0's, within 0.7 ps of the 5 ps bar, because no buffer stage adds less
+than about 12.8 ps at SS; the setup slack at SS (+10.9 ps) is 0.9 ps above the repair floor;
+the flow's stages before the rerouting ECO read the constraints on bare pins, so they count the
+port budgets from another register than sign-off does (`doc/plan.rst`, Clock trees); the scan
+inputs of chains 0 to 7 leave 6.3 ps of hold at FF at their port budget without the port driver
+in 1.1 (3.4 ps in 1.0, `doc/integration.rst`); the mutant count in CI
 moves between 25 and 27 of 30 (see Tests); the sign-off DRC covers 76 of the die's 378 windows;
 and every SRAM figure is an estimate from typical-only views.
