@@ -9,7 +9,9 @@ changed to keep the tree's depth and mean. The build of ``052de45`` met the powe
 targets and passed sign-off, but its ``core_clk`` means moved by 7.4 to 8.5 ps and the residual
 stream inputs lost hold margin. From ``f30b8fb`` on, the rerouting ECO trims the ``core_clk``
 mean on the extracted tree and restores release 1.0's hold margin at every input port. The
-release 1.1 build meets every target of 1.1.
+release 1.1 build meets every target of 1.1, and ``--release`` passes, but its one ``make
+signoff`` missed the idle-power check through a collision on the build folder, and that check
+passed on a second run (below).
 
 Release 1.1 build
 -----------------
@@ -55,8 +57,19 @@ beside its first 32 minutes. The parts, from the stage logs: scan insertion to t
 fill, parasitics, threshold-voltage ECO, GDS and views 34.1, the sign-off run 69.6, and
 synthesis and the own checks together 29.4.
 
-``signoff run signoff/nice.toml --release`` was started in the same checkout after ``make signoff``
-had ended, and had not ended when this record was written.
+``signoff run signoff/nice.toml --release -j 8`` then ran in the same checkout and build folder,
+with ``runs/signoff.csv`` as ``--record`` had written it and committed (``a399284``), beside the
+second idle-power run and the power breakdown. It took 4,506 s and ended::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1232 s
+         all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+         control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS nice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+(three of its lines, with the mutant items' text from its report). Nothing is listed in
+``signoff/pending``.
 
 The build before it reran the stages from the rerouting ECO on, in a copy of the build folder
 of ``052de45``, with the flow of ``f30b8fb`` (the copied ECO script differed from it in one

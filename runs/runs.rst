@@ -198,7 +198,7 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 8,779
      - ``release-1.1.rst``
    * - release 1.1 build, clean build of ``7c48a45``
-     - GDS, views, full sign-off run and own checks, SIGNOFF PASS; idle-power check failed by a collision with a second run on the build folder, passed alone; repeats the ECOs of ``f30b8fb`` exactly
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS; idle-power check failed by a collision with a second run on the build folder, passed alone; ``--release`` SIGNOFF PASS; repeats the ECOs of ``f30b8fb`` exactly
      - +10.9 (extracted, after the swap-back)
      - 0
      - +8.8 (FF, both modes)

@@ -162,7 +162,7 @@ The release 1.1 build, one `make signoff` of commit `7c48a45` from an empty buil
 SIGNOFF PASS and passed every own check but the idle-power check. That check failed only because
 a power breakdown was started on the same build folder while it ran, and both built their
 simulation in `build/idle-power/sim` at once; run again alone on the same folder, it passed with
-the same figures as the build before. The `--release` run had not ended when this record was written (`runs/release-1.1.rst`), and `views/` holds
+the same figures as the build before. `signoff run signoff/nice.toml --release` then gave SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`), and `views/` holds
 its models. It is a drop-in replacement for 1.0: the means lie within 5 ps of 1.0's and
 every port keeps at least 1.0's hold margin.
 
