@@ -46,8 +46,9 @@ folder after ``make signoff`` had ended, took 876 s and ended::
 
 These are the figures of the build before, to the last digit. Every other own check also ran
 its bad input in ``make signoff``, and each failed as it must; the idle-power check's bad input
-ran in the second run. ``make power-breakdown`` shares that folder with the idle-power check,
-and the two must not run at once.
+ran in the second run. ``scripts/power_breakdown.py`` now builds its simulation in a folder of
+its own, ``build/power-breakdown/sim``, and so changed it wrote ``runs/power-1.1.rst`` again from
+this build's database, the same byte for byte.
 
 ``make signoff`` took 19,696 s (328.3 minutes). This machine ran the flow more than twice as
 slowly as the machines of the builds before: detailed routing took 61.8 minutes against 24.1

@@ -824,8 +824,9 @@ def main():
     parser.add_argument("--spef", type=Path, default=RESULTS / "final.spef")
     parser.add_argument("--estimate-parasitics", action="store_true",
                         help="estimate parasitics from placement instead of reading a SPEF")
-    parser.add_argument("--simulation", type=Path, default=idle_power.WORK / "sim",
-                        help="simulation folder, shared with the idle-power check")
+    # A folder of its own: two runs that build one simulation folder at once break each other
+    parser.add_argument("--simulation", type=Path, default=WORK / "sim",
+                        help="simulation folder")
     parser.add_argument("--out", type=Path, default=ROOT / "runs/power-1.0.rst")
     parser.add_argument("--title", default="Power and area breakdown of release 1.0")
     parser.add_argument("--read-stages", type=Path, help=argparse.SUPPRESS)

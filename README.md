@@ -183,8 +183,8 @@ its record.
 
 Open: nothing in `signoff/pending`. The release 1.1 build has still to be repeated by one
 `make signoff` that passes every own check with nothing else on its build folder; the machine of
-this build took 328 minutes for it. `make power-breakdown` shares its simulation folder with the
-idle-power check, so the two must not run at once. Weaknesses that pass but are listed: the `core_clk` mean at
+this build took 328 minutes for it. `make power-breakdown` now builds its simulation in a folder
+of its own, so that it no longer breaks an idle-power check that runs beside it. Weaknesses that pass but are listed: the `core_clk` mean at
 SS lies 4.3 ps after 1.0's, within 0.7 ps of the 5 ps bar, because no buffer stage adds less
 than about 12.8 ps at SS; the setup slack at SS (+10.9 ps) is 0.9 ps above the repair floor;
 the flow's stages before the rerouting ECO read the constraints on bare pins, so they count the
