@@ -9,12 +9,42 @@ changed to keep the tree's depth and mean. The build of ``052de45`` met the powe
 targets and passed sign-off, but its ``core_clk`` means moved by 7.4 to 8.5 ps and the residual
 stream inputs lost hold margin. From ``f30b8fb`` on, the rerouting ECO trims the ``core_clk``
 mean on the extracted tree and restores release 1.0's hold margin at every input port. The
-release 1.1 build meets every target of 1.1, and ``--release`` passes, but its one ``make
-signoff`` missed the idle-power check through a collision on the build folder, and that check
-passed on a second run (below).
+release 1.1 build, one ``make signoff`` of commit ``7f36525`` from a clean checkout, meets every
+target of 1.1 and passes every own check. It repeats the build of ``7c48a45`` to the byte, and
+``--release`` passed on that build (below).
 
 Release 1.1 build
 -----------------
+
+``make signoff`` of commit ``7f36525`` in a clean checkout, with ``build`` linked to an empty
+folder and nothing else run on that folder, ended::
+
+   SIGNOFF PASS nice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   RESET CHECK PASS
+   slvt share: 1992 of 67297 logic cells are SLVT (3.0%, limit 32%); LVT 4602, RVT 60703
+   pass  utilization of cells and macros 54.5% (target 52% at freeze, placement buffers allowed)
+   scan shift: PASS 9 chains, 7176 flops, 1016 shifts (145 s)
+   IDLE POWER PASS
+   clock report: PASS
+   view check: PASS
+   own checks passed
+   make signoff exit 0 after 19647 s
+
+(ten of its lines). Its idle-power check measured 17.410 mW on the workload and 0.857 mW at
+idle (4.92%).
+
+Each own check also ran its bad input, and each failed as it must. The build took 327.5
+minutes. Against the build of ``7c48a45`` below, its synthesised netlist, final DEF, final
+netlist, the lines of both ECO stages, the seven hand-off views and the layout picture are the
+same byte for byte, and its SPEF differs only in the date line. The two commits differ only in
+``scripts/power_breakdown.py``, which no build stage reads, and in records and documents. Every figure of
+its sign-off report equals that of the build of ``7c48a45`` (``runs/signoff.csv``) but two: the
+RTL simulation's run time, and the mutant score, which moves between runs (27 of 30 caught
+here, 26 of 30 there, and 16 of 20 in control in both). ``signoff run --release`` was not run
+again on this build; it passed on the build of ``7c48a45``, whose results this build repeats.
+
+Build of 7c48a45 and its ``--release`` run
+------------------------------------------
 
 ``make signoff`` of commit ``7c48a45`` in a clean checkout, with ``build`` linked to an empty
 folder, ended::
@@ -127,7 +157,8 @@ the SPEF.
 Release 1.0 against 1.1
 -----------------------
 
-The 1.1 figures are the release build's. The breakdown of ``runs/power-1.1.rst`` was taken from
+The 1.1 figures are the release build's, the same in the builds of ``7f36525`` and ``7c48a45``
+but for the run time, which is that of ``7f36525``. The breakdown of ``runs/power-1.1.rst`` was taken from
 its final database, and the port hold figures from its ``make view-check``.
 
 =============================================  ====================  ====================  ====================
@@ -152,7 +183,7 @@ residual stream input hold, SS and FF (ps)     92.7, 33.7            52.5, 11.6 
 clock-pin slew, TT (ps)                        46.8                  52.0                  54.1
 SLVT share of cells                            22.9%                 3.0%                  3.0%
 static IR drop, worse rail                     0.657%                0.758%                0.771%
-make signoff, clean build (minutes)            128.5                 157.6                 328.3
+make signoff, clean build (minutes)            128.5                 157.6                 327.5
 =============================================  ====================  ====================  ====================
 
 Hold at the ports, release 1.1 build against 1.0, at SS and FF without the port drivers
@@ -191,10 +222,11 @@ Verdicts
 * Insertion 381.0 ps, port registers within 18.5 ps of their mean and SLVT share 3.0%: met.
 * Setup +10.9 ps at SS, above the repair stage's floor of 10 ps. Hold +8.8 ps at FF in both
   modes.
-* Sign-off: SIGNOFF PASS, 29 passed, and every own check passed on the build's database, but
-  not in one ``make signoff``: its idle-power check failed when a second run built the same
-  simulation folder at once, and passed when run again alone (see above). One ``make signoff``
-  that passes every own check has still to be run.
+* Sign-off: met. One ``make signoff`` of ``7f36525`` gave SIGNOFF PASS, 29 passed, and passed
+  every own check. ``--release`` gave SIGNOFF PASS, 30 passed, on the build of ``7c48a45``,
+  which this build repeats to the byte. In that earlier build's ``make signoff`` the idle-power
+  check had failed when a second run built the same simulation folder at once; it passed when
+  run again alone.
 
 Not run
 -------
@@ -202,6 +234,8 @@ Not run
 * The sign-off DRC ran on 76 of the die's 378 windows, and 44,695 markers in 17 rules that
   stock blocks also break were not judged.
 * Every SRAM figure is an estimate: the SRAM has a typical-only timing and power view.
+* ``signoff run signoff/nice.toml --release`` was not run again on the build of ``7f36525``:
+  it ran on the build of ``7c48a45``, whose results that build repeats.
 * Scan reordering and gating of the sequencer's write data, two of the candidate ideas of the
   recovery, were not tried.
 

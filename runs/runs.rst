@@ -206,3 +206,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers; DRC passes
      - 8,779
      - ``release-1.1.rst``, ``power-1.1.rst``
+   * - release 1.1 build, clean build of ``7f36525``
+     - GDS, views, full sign-off run and own checks in one ``make signoff``, SIGNOFF PASS, every own check passed; repeats the build of ``7c48a45`` byte for byte
+     - +10.9 (extracted, after the swap-back)
+     - 0
+     - +8.8 (FF, both modes)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,779
+     - ``release-1.1.rst``

@@ -158,11 +158,10 @@ pads that set the `core_clk` mean, and a threshold-voltage swap-back after routi
 trims the `core_clk` mean to 1.0's on the extracted tree and restores 1.0's hold margin at every
 input port. The RTL gives each row register of the MAC array its own clock gate, since those
 registers loaded in 1% of the cycles in which the array clock ran (`runs/enable-activity.rst`).
-The release 1.1 build, one `make signoff` of commit `7c48a45` from an empty build folder, gave
-SIGNOFF PASS and passed every own check but the idle-power check. That check failed only because
-a power breakdown was started on the same build folder while it ran, and both built their
-simulation in `build/idle-power/sim` at once; run again alone on the same folder, it passed with
-the same figures as the build before. `signoff run signoff/nice.toml --release` then gave SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`), and `views/` holds
+The release 1.1 build, one `make signoff` of commit `7f36525` from an empty build folder with
+nothing else on it, gave SIGNOFF PASS and passed every own check. It repeats the earlier build
+of commit `7c48a45` to the byte (netlists, DEF, ECO lines, views and layout picture). On that
+earlier build, `signoff run signoff/nice.toml --release` gave SIGNOFF PASS, 30 passed (`runs/release-1.1.rst`), and `views/` holds
 its models. It is a drop-in replacement for 1.0: the means lie within 5 ps of 1.0's and
 every port keeps at least 1.0's hold margin.
 
@@ -175,16 +174,13 @@ every port keeps at least 1.0's hold margin.
 | Port hold | at least 1.0's margin at every port | every port; residual stream inputs 112.4 and 39.2 ps at SS and FF against 92.7 and 33.7 | met |
 | Insertion, port registers, SLVT | at most 400 ps, within 30 ps, at most 32% | 381.0 ps, 18.5 ps, 3.0% | met |
 | Setup | at least the repair floor of 10 ps | +10.9 ps at SS | met |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 passed; every own check passed, the idle-power check in a second run | met, but not in one `make signoff` |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 passed, and every own check passed in one `make signoff`; `--release` SIGNOFF PASS, 30 passed, on the build of `7c48a45` | met |
 
 The build of `052de45`, before the trim, met power and area but missed the means (7.4 to 8.5 ps
 early) and the residual stream inputs' hold (52.5 and 11.6 ps); `runs/release-1.1.rst` keeps
 its record.
 
-Open: nothing in `signoff/pending`. The release 1.1 build has still to be repeated by one
-`make signoff` that passes every own check with nothing else on its build folder; the machine of
-this build took 328 minutes for it. `make power-breakdown` now builds its simulation in a folder
-of its own, so that it no longer breaks an idle-power check that runs beside it. Weaknesses that pass but are listed: the `core_clk` mean at
+Open: nothing in `signoff/pending`. Weaknesses that pass but are listed: the `core_clk` mean at
 SS lies 4.3 ps after 1.0's, within 0.7 ps of the 5 ps bar, because no buffer stage adds less
 than about 12.8 ps at SS; the setup slack at SS (+10.9 ps) is 0.9 ps above the repair floor;
 the flow's stages before the rerouting ECO read the constraints on bare pins, so they count the
