@@ -89,7 +89,10 @@ $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_5_pdn.odb $(STAMPS)/global_place
 $(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/scan_stitch
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(RESULTS)/3_3_detail_place.odb: $(RESULTS)/3_2_scan_stitch.odb $(STAMPS)/detail_place
+$(RESULTS)/3_2_spares.odb: $(RESULTS)/3_2_scan_stitch.odb $(STAMPS)/spares
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/3_2_spares.log
+
+$(RESULTS)/3_3_detail_place.odb: $(RESULTS)/3_2_spares.odb $(STAMPS)/detail_place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail_place.log
 
 $(REPORTS)/3_4_place_timing.rpt: $(RESULTS)/3_3_detail_place.odb $(STAMPS)/report_timing
@@ -217,7 +220,9 @@ slvt-check: $(RESULTS)/final.odb
 
 utilization-check: $(RESULTS)/final.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $(RESULTS)/final.odb
-	openroad -no_init -exit -python scripts/check_floorplan.py --expect-failure $(RESULTS)/final.odb
+	for fault in floorplan spare-chain spare-reach; do \
+		openroad -no_init -exit -python scripts/check_floorplan.py --expect-failure $$fault $(RESULTS)/final.odb; \
+	done
 
 scan-check: $(RESULTS)/final.odb
 	python3 scripts/scan_shift.py --netlist $(RESULTS)/final.v --chains $(RESULTS)/scan_chains.json
@@ -240,6 +245,15 @@ power-breakdown: $(RESULTS)/final.odb
 	python3 scripts/power_breakdown.py --odb $(RESULTS)/final.odb --netlist $(RESULTS)/final.v \
 		--spef $(RESULTS)/final.spef --out runs/power-$(POWER_RELEASE).rst \
 		--title "Power and area breakdown of release $(POWER_RELEASE)"
+
+# List each spare group's place and contents, used or free. This is a report,
+# not a check. Name the database and the release, as the ECO does.
+SPARE_DATABASE ?= $(RESULTS)/final.odb
+SPARE_RELEASE ?= 1.2
+.PHONY: spare-report
+spare-report: $(SPARE_DATABASE)
+	openroad -no_init -exit -python scripts/spare_report.py --odb $(SPARE_DATABASE) \
+		--out runs/spares-$(SPARE_RELEASE).rst --title "Spare cells of release $(SPARE_RELEASE)"
 
 # Report how often each register group with a load enable is clocked and
 # loads on the workload. This is a report, not a check.
@@ -280,9 +294,12 @@ early: $(RESULTS)/3_3_detail_place.odb
 check-floorplan: $(RESULTS)/3_3_detail_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
 
-# Check a copy with one macro turned and one pin moved, which must fail
+# Check copies with one macro turned and one pin moved, with a spare flop on a
+# chain, and with a spare group removed, each of which must fail
 check-floorplan-fails: $(RESULTS)/3_3_detail_place.odb
-	openroad -no_init -exit -python scripts/check_floorplan.py --expect-failure $<
+	for fault in floorplan spare-chain spare-reach; do \
+		openroad -no_init -exit -python scripts/check_floorplan.py --expect-failure $$fault $<; \
+	done
 
 # ------------------------------------------------------------------------------
 # Function and continuous integration

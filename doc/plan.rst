@@ -571,3 +571,56 @@ over them. The static IR drop must be at most 2% per rail, with 3 mW for each SR
 
 Pins are placed by interface: ``s_axis_*`` on the west edge, ``m_axis_*`` on the east edge,
 ``apb_*``, both clocks and both resets on the north edge, and ``scan_*`` on the south edge.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a late change can be made in the metal
+layers alone. The changes that a block like this one takes late are small: a fix in a control
+decode or an enable, a new counter or status field, a mux on a data bit, and a hold or slew fix
+found at sign-off. A group of spares is sized for one such change in its neighbourhood:
+
+=========================  ======  =================================================================
+Cell                       Count   Used for
+=========================  ======  =================================================================
+``SDFHx1`` (LVT)           3       register bits, the design's own scan flop
+``ICGx2`` (SLVT)           1       a new enable on a register group, the project's clock gate
+``NAND2x1``, ``NOR2x1``    2 each  control decode
+``INVx1``                  2       polarity
+``BUFx2``, ``HB1xp67``     1 each  slew and hold fixes
+``AOI21x1``, ``OAI21x1``   1 each  enables and set or clear terms
+``AOI22x1``, ``OAI22x1``   1 each  a two-way mux on a data bit
+``XOR2x1``, ``XNOR2x1``    1 each  counter and compare bits
+``HAxp5``, ``MAJx2``       1 each  increment and carry
+``TIEHIx1``, ``TIELOx1``   1 each  constants, and the TIELO ties every input of the group
+=========================  ======  =================================================================
+
+A status field of seven bits that crosses into the APB hold register needs 14 to 17 flops, so a
+group has three and such a change draws on its five or six nearest groups. Logic cells are LVT,
+which meets 1 GHz at SS across 25 um of wire and does not count against the SLVT share. The clock
+gate is SLVT like every gate in the trees. A group takes 22 cells and 3.16 um2.
+
+Every row site must lie within 25 um (Manhattan distance) of a complete group. The groups are
+centred on a diamond lattice, with points 40 um apart along each line and lines 20 um apart,
+offset by half a step, which reaches every point within 20 um. Points that fall on a macro move to
+the nearest row, and a group is added wherever a row site is still more than 22 um from every
+centre, which leaves 3 um for the group's own extent and for legalization. At the frozen outline
+this gives 47 groups, 1,034 cells and 148.7 um2, 1.7% of release 1.1's 8,779.4 um2 of standard
+cells.
+
+The spare stage runs after scan stitching and before detailed placement, so the stitcher never
+sees a spare flop and every spare is legalized with the design. Every input is tied low and every
+output is left open. Cells are named ``spare_gNN_<kind>_<n>``, and every later stage that swaps or
+resizes cells skips that prefix. The combinational spares and the tie cells are ``dont_touch``
+from the start. The spare flops are left free until the clock trees are built, because the tree
+builder stops on a ``dont_touch`` flop, and are ``dont_touch`` after that. A spare flop's clock is
+tied low, so it belongs to no clock tree and no chain. The floorplan check counts spare flops
+apart from the design's flops and fails on a free spare flop in a chain or a row site beyond
+reach. ``make spare-report`` lists each group's place and contents, used or free.
+
+Decap
+-----
+
+The fill stage places the kit's decap cells (``DECAPx10`` down to ``DECAPx1``) in every empty row
+site that one fits and plain filler in the single sites that remain. The decap cells have no
+Liberty view, so they add nothing to the power figures.

@@ -24,6 +24,9 @@ set_wire_rc -clock -layer M5
 # gate took 39 ps at SS on the latest branch of route 3.
 set gates 0
 foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+        continue
+    }
     if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> gate]} {
         $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_SL]
         incr gates
@@ -40,6 +43,14 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
     -repair_clock_nets
+
+# Keep the spare flops from the repairs that follow. They stayed free until
+# now because the tree builder stops on a dont_touch flop.
+foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Swap the leaf buffers, those that drive registers, to BUFx12f. It has the
 # input capacitance of BUFx16f and, up to about 50 fF, its delay at every

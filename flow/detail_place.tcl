@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/load.tcl
-load_timing build/flow/results/3_2_scan_stitch.odb
+load_timing build/flow/results/3_2_spares.odb
 estimate_parasitics -placement
 
 # Release the test controls, because repair skips a net under case analysis,

@@ -28,6 +28,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set swaps 0
 proc swap_flavor {inst step} {
+    if {[is_spare $inst]} {
+        return 0
+    }
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name match base flavor]} {
         return 0

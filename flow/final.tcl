@@ -3,8 +3,12 @@
 source flow/load.tcl
 load_timing build/flow/results/5_3_eco_route.odb 1
 
-# Fill every empty site of every row
+# Fill every empty site of every row, with decap where it fits and plain
+# filler in the single sites left
 set fill_cells {}
+foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_L
+}
 foreach vt $::env(ASAP7_USE_VT) {
     lappend fill_cells FILLERxp5_ASAP7_75t_[string map {VT ""} $vt]
 }

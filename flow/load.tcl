@@ -56,6 +56,11 @@ proc load_timing {database {clock_tree_built 0}} {
         -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Tell the spare cells, which every repair and swap must leave alone
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # Release the test controls. Both switch in test, and the flow's repairs must
 # see the scan paths and the scan_en net.
 proc release_test_controls {} {

@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import math
 import pathlib
 import re
 import sys
@@ -17,6 +18,13 @@ TOP_ROUTING_LAYER = "M7"
 SUPPLY_ONLY_LAYERS = ("M8", "M9")
 CHAINS = 9
 APB_CHAIN = 8
+
+# Spare groups: every row site within this reach (Manhattan) of a complete group
+SPARE_PREFIX = "spare_"
+SPARE_REACH_UM = 25.0
+SPARE_GROUP = {"sdfh": 3, "icg": 1, "nand2": 2, "nor2": 2, "inv": 2, "buf": 1, "hold": 1, "aoi21": 1,
+               "oai21": 1, "aoi22": 1, "oai22": 1, "xor2": 1, "xnor2": 1, "ha": 1, "maj": 1, "tiehi": 1,
+               "tielo": 1}
 
 MACROS = {
     "re_buffer_0": ("MY", "north"),
@@ -97,13 +105,149 @@ def mutate(block, path):
     print(f"wrote a modified copy to {path}")
 
 
+def spare_flops(block):
+    return sorted((inst for inst in block.getInsts()
+                   if inst.getName().startswith(SPARE_PREFIX) and inst.getMaster().getName().startswith("SDFH")),
+                  key=lambda inst: inst.getName())
+
+
+def splice_spare(block, path):
+    """Put a free spare flop on chain 0 after its first flop, and save the copy."""
+    flop = spare_flops(block)[0]
+    first = next(iterm.getInst() for net in driven_through_buffers(block.findBTerm("scan_in[0]").getNet())
+                 for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
+    link = first.findITerm("QN").getNet()
+    following = [iterm for iterm in link.getITerms() if iterm.getMTerm().getName() == "SI"]
+    flop.findITerm("SI").getNet().setDoNotTouch(False)
+    flop.findITerm("SI").disconnect()
+    flop.findITerm("SI").connect(link)
+    spliced = odb.dbNet_create(block, "spare_check_link")
+    flop.findITerm("QN").connect(spliced)
+    for iterm in following:
+        iterm.disconnect()
+        iterm.connect(spliced)
+    odb.write_db(block.getDataBase(), str(path))
+    print(f"wrote a copy with {flop.getName()} on chain 0 after {first.getName()} to {path}")
+
+
+def remove_group(block, path):
+    """Remove the spare group nearest the core centre, and save the copy."""
+    core = block.getCoreArea()
+    centre_x, centre_y = (core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2
+    groups = spare_groups(block)
+    name = min(groups, key=lambda group: min(abs(x - centre_x) + abs(y - centre_y)
+                                              for x, y in (centre(inst) for inst in groups[group])))
+    for inst in groups[name]:
+        inst.setDoNotTouch(False)
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None:
+                iterm.getNet().setDoNotTouch(False)
+    for inst in groups[name]:
+        odb.dbInst_destroy(inst)
+    odb.write_db(block.getDataBase(), str(path))
+    print(f"wrote a copy without spare group {name} to {path}")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def spare_groups(block):
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(rf"{SPARE_PREFIX}(g\d+)_", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), []).append(inst)
+    return groups
+
+
+def is_free(inst):
+    """Every input tied low and no output loaded."""
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isInputSignal() and not driver_master(net).startswith("TIELO"):
+            return False
+        if iterm.isOutputSignal() and net is not None and not inst.getMaster().getName().startswith("TIELO") \
+                and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            return False
+    return True
+
+
+def check_spares(block, chained):
+    """Group contents, free spares off the chains, and the reach of complete groups."""
+    groups = spare_groups(block)
+    complete = []
+    for name, members in sorted(groups.items()):
+        kinds = {}
+        for inst in members:
+            kind = re.match(rf"{SPARE_PREFIX}g\d+_([a-z0-9]+)", inst.getName()).group(1)
+            kinds[kind] = kinds.get(kind, 0) + 1
+        if kinds == SPARE_GROUP and all(is_free(inst) for inst in members):
+            complete.append(members)
+    area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+               for members in groups.values() for inst in members)
+    print(f"      {len(groups)} spare groups, {len(complete)} complete and unused, {area:.1f} um2")
+    check(len(groups) > 0, f"{len(groups)} spare groups found")
+    on_chain = [inst.getName() for inst in spare_flops(block) if inst.getName() in chained and is_free_flop(inst)]
+    check(not on_chain, f"no free spare flop on a chain ({len(on_chain)} found"
+                        + (f": {', '.join(on_chain[:3])})" if on_chain else ")"))
+    free_flops = [inst for inst in spare_flops(block) if is_free_flop(inst)]
+    untied = [inst.getName() for inst in free_flops if inst.getName() not in chained and not is_free(inst)]
+    check(not untied, f"{len(free_flops)} free spare flops with clock, data, SE and SI tied low "
+                      f"({len(untied)} with a loaded output)")
+
+    # Reach: the sites of each row that one complete group covers form an interval
+    reach = SPARE_REACH_UM * DBU
+    centres = [[centre(inst) for inst in members] for members in complete]
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault((box.yMin() + box.yMax()) / 2, []).append(
+            (box.xMin(), box.xMax(), row.getSite().getWidth()))
+    uncovered, sites = 0, 0
+    farthest = 0.0
+    for row_y, ranges in rows.items():
+        spans = []
+        for points in centres:
+            low, high = -math.inf, math.inf
+            for x, y in points:
+                half = reach - abs(y - row_y)
+                low, high = max(low, x - half), min(high, x + half)
+            if low <= high:
+                spans.append((low, high))
+        spans.sort()
+        for start, end, site in ranges:
+            count = round((end - start) / site)
+            sites += count
+            for index in range(count):
+                x = start + (index + 0.5) * site
+                if not any(low <= x <= high for low, high in spans):
+                    uncovered += 1
+            for index in (0, count - 1):
+                x = start + (index + 0.5) * site
+                nearest = min((max(abs(px - x) + abs(py - row_y) for px, py in points) for points in centres),
+                              default=math.inf)
+                farthest = max(farthest, nearest)
+    check(uncovered == 0, f"{sites - uncovered} of {sites} row sites within {SPARE_REACH_UM:g} um of a complete "
+                          f"spare group (row ends at most {um(farthest):.1f} um away)")
+
+
+def is_free_flop(inst):
+    return driver_master(inst.findITerm("CLK").getNet()).startswith("TIELO")
+
+
 def main():
     global DBU
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--settings", default="flow/config.mk")
-    parser.add_argument("--expect-failure", action="store_true",
-                        help="check a modified copy, and pass only if the check fails")
+    parser.add_argument("--expect-failure", nargs="?", const="floorplan",
+                        choices=("floorplan", "spare-chain", "spare-reach"),
+                        help="check a modified copy (a turned macro and a moved pin, a spare flop on a chain, "
+                             "or a spare group removed), and pass only if the check fails")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -114,7 +258,8 @@ def main():
     if args.expect_failure:
         checked = pathlib.Path(args.database).parent.parent / "check" / "floorplan_modified.odb"
         checked.parent.mkdir(parents=True, exist_ok=True)
-        mutate(block, checked)
+        {"floorplan": mutate, "spare-chain": splice_spare, "spare-reach": remove_group}[args.expect_failure](
+            block, checked)
         db = odb.dbDatabase.create()
         odb.read_db(db, str(checked))
         block = db.getChip().getBlock()
@@ -141,12 +286,14 @@ def main():
     width, height = um(core.dx()), um(core.dy())
     check(abs(width / height - ASPECT) <= 0.03 * ASPECT,
           f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
-    macro_area = cell_area = added_area = 0.0
+    macro_area = cell_area = added_area = spare_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = um(master.getWidth()) * um(master.getHeight())
         if master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
             continue
+        if inst.getName().startswith(SPARE_PREFIX):
+            spare_area += area
         if master.isBlock():
             macro_area += area
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_TIELOW", "CORE_TIEHIGH") \
@@ -156,7 +303,8 @@ def main():
             cell_area += area
     core_area = width * height
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    print(f"      cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, taps and ties {added_area:.1f} um2")
+    print(f"      cells {cell_area:.1f} um2 (spares {spare_area:.1f}), macros {macro_area:.1f} um2, "
+          f"taps and ties {added_area:.1f} um2")
     check(UTILIZATION_PCT - 2.0 <= utilization <= UTILIZATION_PCT + 6.0,
           f"utilization of cells and macros {utilization:.1f}% (target {UTILIZATION_PCT:g}% at freeze, "
           f"placement buffers allowed)")
@@ -269,6 +417,8 @@ def main():
     plain, scan_flops, first_stages = [], [], []
     for inst in block.getInsts():
         name = inst.getMaster().getName()
+        if inst.getName().startswith(SPARE_PREFIX) and (not name.startswith("SDFH") or is_free_flop(inst)):
+            continue
         if name.startswith("SDFH"):
             scan_flops.append(inst)
         elif re.match(r"(DFF|DHL|DLL|SDFL)", name):
@@ -283,10 +433,18 @@ def main():
     wrong_enable = [inst.getName() for inst in scan_flops if inst.findITerm("SE").getNet() not in enable_nets]
     check(not wrong_enable, f"every SE pin on scan_en ({len(wrong_enable)} not)")
     tied = [inst for inst in scan_flops if driver_master(inst.findITerm("SI").getNet()).startswith("TIELO")]
+    chained = set()
     if len(tied) == len(scan_flops):
         print("note  chains are not stitched yet, every SI pin is tied low")
     else:
-        check_chains(block, scan_flops)
+        chained = check_chains(block, scan_flops)
+
+    # Spare groups
+    print("spares")
+    if any(inst.getName().startswith(SPARE_PREFIX) for inst in block.getInsts()):
+        check_spares(block, chained)
+    else:
+        print("note  no spare cells yet, they are placed after scan stitching")
 
     print(f"{len(failures)} failed")
     if args.expect_failure:
@@ -343,6 +501,7 @@ def clock_root(net):
 def check_chains(block, scan_flops):
     """Follow each chain from scan_in to scan_out through SI and QN."""
     in_chain = set()
+    spares_seen = set()
     for chain in range(CHAINS):
         net = block.findBTerm(f"scan_in[{chain}]").getNet()
         length, clocks, end = 0, set(), None
@@ -354,6 +513,8 @@ def check_chains(block, scan_flops):
                 end = nets
                 break
             flop = following[0]
+            if flop.getName().startswith(SPARE_PREFIX) and is_free_flop(flop):
+                spares_seen.add(flop.getName())
             if flop.getName() in in_chain:
                 break
             in_chain.add(flop.getName())
@@ -364,7 +525,10 @@ def check_chains(block, scan_flops):
         check(out in (end or set()), f"chain {chain}: {length} flops from scan_in[{chain}] to scan_out[{chain}]")
         expected = "apb_pclk" if chain == APB_CHAIN else "core_clk"
         check(clocks == {expected}, f"chain {chain} clocked by {', '.join(sorted(clocks))} ({expected})")
-    check(len(in_chain) == len(scan_flops), f"{len(in_chain)} of {len(scan_flops)} scan flops on a chain")
+    design_chained = in_chain - spares_seen
+    check(len(design_chained) == len(scan_flops) and design_chained <= {inst.getName() for inst in scan_flops},
+          f"{len(design_chained)} of {len(scan_flops)} scan flops on a chain")
+    return in_chain
 
 
 if __name__ == "__main__":
