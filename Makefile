@@ -328,9 +328,11 @@ reset-check:
 	python3 scripts/reset_xcheck.py --fault
 
 # The floorplan check needs legal placement, so CI goes on to detailed placement.
-ci: model-test function mutants reset-check flow-ci $(RESULTS)/3_3_detail_place.odb
+ci: model-test function eco-function mutants reset-check flow-ci $(RESULTS)/3_3_detail_place.odb
 	signoff run signoff/nice.toml --early $(RESULTS)/3_3_detail_place.odb --out $(SIGNOFF_OUT)/early
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Housekeeping

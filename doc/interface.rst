@@ -117,12 +117,20 @@ Offset   Register      Access  Reset          Fields
 0x00C    ``THRESH``    RW      0x00000100     15:0 convergence threshold, Q2.13 (0x100 is 1/32)
 0x010    ``CAP``       RW      0x00000003     3:0 iteration cap; a value above 8 in bits 3:0 stores 8
 0x014    ``STATUS``    RO      0x00000000     15:0 RBGs output (wraps), 23:16 RBGs dropped (saturates at
-                                              255), 24 busy (an RBG is waiting or in progress)
+                                              255), 24 busy (an RBG is waiting or in progress), 31:25 RBGs
+                                              capped (saturates at 127, from release 1.2.1)
 0x018    ``PARAMS``    RO      LANES          3:0 LANES, 11:8 scan chains (9)
 =======  ============  ======  =============  ================================================================
 
 A write to a read-only register or to an unmapped address has no effect and ends with
 ``apb_pslverr``. A read of an unmapped address returns zero with ``apb_pslverr``.
+
+``STATUS.capped`` (bits 31:25) counts the RBGs output with the ``converged`` bit of
+``m_axis_tuser`` clear, that is, the RBGs that ended at the cap without passing the check. It
+counts each such RBG in the same core cycle as ``STATUS`` bits 15:0 count it. With ``CAP`` at 0 no
+RBG converges, so every RBG output is counted. The count stops at 127 and stays there until the
+core reset clears it with the other counters. A read returns it from the same snapshot as bits
+24:0. The field exists from release 1.2.1; releases 1.0 to 1.2 read it as zero.
 
 Where requests meet
 -------------------
