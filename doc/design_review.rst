@@ -302,3 +302,84 @@ top's use of the block's clock means.
      - ``make view-check`` of the release 1.1 build
      - passes: residual stream inputs 112.4 and 39.2 ps at SS and FF against 92.7 and 33.7, with
        607 delay buffers; every other port at or above 1.0's margin
+
+Releases 1.2 and 1.2.1 review
+-----------------------------
+
+The plan for the spare cells of release 1.2 and the capped-RBG ECO of release 1.2.1 was read
+against the sign-off configuration, the testbench limits and the release 1.1 margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - ER-1
+     - An ECO configuration that reads the base ``design.json`` checks the 1.2 RTL and bench:
+       ``rtl`` fails on ``apb_prdata[31:25]``, gate simulation of the ECO netlist fails in
+       ``limits`` at the STATUS read after the CAP = 0 and CAP = 8 groups, and the CI line
+       proves nothing about the patch.
+     - high
+     - ``nice-eco1`` names the patched copy's own design JSON (``build/eco1/src/design.json``),
+       with the patched RTL, bench, cases and model.
+     - ``make eco-function`` in CI; the patched bench run once on the unpatched RTL
+     - passes: 12 of 12 runs on the patched copy; on the unpatched RTL 0 of 12 pass
+       (``limits`` reads ``00000014`` for ``1c000014``)
+   * - ER-2
+     - New cases in runs of their own would take the bench past its twelve runs, and the
+       design check of ``nice-eco1`` fails.
+     - high
+     - The new stimulus is appended to ``limits``, ``status_reset`` and ``registers``, and every
+       run keeps its stimulus at its start.
+     - ``make eco-cases-check`` and its planted faults; the design check of ``nice-eco1``
+     - passes: 12 files, only STATUS expectations change, in bits 31:25; 7 of 7 planted faults
+       fail
+   * - ER-3
+     - Spare scan flops with tied pins fail the floorplan and scan check ("every SE pin on
+       scan_en", "N of M scan flops on a chain"), and spares made before stitching stop the
+       stitcher with "no clock port behind net".
+     - medium
+     - Spares are made after stitching under the ``spare_`` prefix, and the check counts free
+       spare flops apart from the design's flops.
+     - ``scripts/check_floorplan.py`` on the placed and final databases, and its planted spare
+       flop on a chain
+     - passes on the placed database of release 1.2; final database below
+   * - ER-4
+     - "Nearest chain" can put a ``core_clk`` flop on chain 8 near the APB pins, or an
+       ``apb_pclk`` flop on a core chain. Shift-mode timing removes hold across the clocks, so
+       only the scan check fails.
+     - medium
+     - The ECO stitches each new flop within its own clock's chains, next to a chain flop on
+       the same leaf, and times shift-mode hold at FF on the new links.
+     - the ECO stage's stitch report; scan shift and floorplan checks on the ECO database
+     - open: the ECO stage is not built yet
+   * - ER-5
+     - The base's sign-off run beside the ECO shares ``build/idle-power``, ``build/scan-shift``,
+       ``final.odb`` and the ``1_synth.v`` stamp. The 7c48a45 build already failed its
+       idle-power check in that way, and a changed synthesis stamp makes a resumed run rebuild
+       1.2 from synthesis.
+     - medium
+     - The ECO works in ``build/eco1`` with its own results, stamps, synthesis and simulation
+       folders, and the two idle-power checks run one after the other.
+     - the release 1.2.1 build
+     - open: the ECO stage is not built yet
+   * - LR-10
+     - The README's main target table and picture still show route 5.
+     - low
+     - The table and picture show the newest release's run and name its commit, and each
+       earlier release keeps a line with its commit and how to build it.
+     - the README of each release
+     - open until release 1.2 is recorded
+   * - LR-11
+     - Setup ends 0.9 ps above the repair floor and the ``core_clk`` SS mean 0.7 ps under its
+       5 ps bar, so spares near the tree or new loads on leaves can push either over.
+     - medium
+     - Spare flops are tied off the clock trees, and the ECO hangs new flops on existing
+       leaves only, with the clock report and sign-off run on both databases.
+     - the clock reports and sign-off runs of releases 1.2 and 1.2.1
+     - open until both runs

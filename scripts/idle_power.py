@@ -491,6 +491,8 @@ def main():
     parser.add_argument("--spef", type=Path, default=RESULTS / "final.spef")
     parser.add_argument("--fault", action="store_true",
                         help="measure the idle window while the last RBGs are still being processed")
+    # A folder of its own for each database: two checks that share one break each other
+    parser.add_argument("--work", type=Path, default=WORK, help="work folder")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -503,9 +505,9 @@ def main():
     spef = arguments.spef.resolve() if arguments.spef.exists() else None
     if spef is None:
         say(f"note: no {arguments.spef}, so parasitics are estimated from placement")
-    work = WORK / ("busy" if arguments.fault else "idle")
+    work = arguments.work / ("busy" if arguments.fault else "idle")
     work.mkdir(parents=True, exist_ok=True)
-    shared = WORK / "sim"
+    shared = arguments.work / "sim"
     shared.mkdir(parents=True, exist_ok=True)
     beats, rbgs = workload_size()
     say(f"workload: {beats} input beats, {rbgs} RBGs")

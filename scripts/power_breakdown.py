@@ -31,6 +31,7 @@ SRAM_MASTER = "fakeram7_64x256"
 STAGES = (
     ("scan swap", "scan", "2_1_scan.odb"),
     ("scan stitching", "stitch", "3_2_scan_stitch.odb"),
+    ("spare cells", "spares", "3_2_spares.odb"),
     ("detailed placement", "place", "3_3_detail_place.odb"),
     ("clock tree", "CTS", "4_1_cts.odb"),
     ("global routing", "route", "5_1_global_route.odb"),
@@ -54,12 +55,13 @@ HOLD_PURPOSES = ("hold buffers at SRAM inputs", "hold buffers on scan shift path
                  "hold buffers at output ports", "hold buffers between registers",
                  "hold buffers behind input ports")
 PURPOSES = HOLD_PURPOSES + ("repair buffers", "timing rebuffers", "clock tree buffers", "clock gates",
-                            "port buffers", "tie cells", "other inserted cells", "registers", "netlist logic")
+                            "port buffers", "tie cells", "spare cells", "other inserted cells", "registers",
+                            "netlist logic")
 INSERTED = PURPOSES[:-2]
 
 POWER_GROUPS = ("clock tree buffers", "clock gates", "register clock pins", "clock ports",
                 "registers (data)", "combinational logic", "hold buffers", "repair buffers", "timing rebuffers",
-                "port buffers", "tie cells", "data ports", "tap and fill cells")
+                "port buffers", "tie cells", "spare cells", "data ports", "tap and fill cells")
 CLOCK_GROUPS = POWER_GROUPS[:4]
 
 
@@ -126,6 +128,8 @@ def hold_purpose(inst):
 def classify(inst, baseline):
     master = inst.getMaster().getName()
     name = leaf(inst.getName())
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith("ICG"):
         return "clock gates"
     if master.startswith(("TIEHI", "TIELO")):
@@ -191,6 +195,7 @@ def read_stages(request_path):
         current = {}
         instances = {}
         macros = [0, 0.0]
+        decaps = [0, 0.0]
         for inst in block.getInsts():
             master = inst.getMaster()
             area = master.getWidth() * master.getHeight() / dbu ** 2
@@ -198,6 +203,9 @@ def read_stages(request_path):
                 macros[0] += 1
                 macros[1] += area
                 continue
+            if master.getName().startswith("DECAP"):
+                decaps[0] += 1
+                decaps[1] += area
             if PHYSICAL.match(master.getName()):
                 continue
             current[inst.getName()] = (master.getName(), area)
@@ -237,7 +245,7 @@ def read_stages(request_path):
         for name, (master, area) in current.items():
             present[purposes[name]][master] += 1
         stages.append({"label": label, "path": path, "cells": len(current),
-                       "area": sum(area for _, area in current.values()), "macros": macros,
+                       "area": sum(area for _, area in current.values()), "macros": macros, "decaps": decaps,
                        "added": added, "removed": removed, "resized": resized,
                        "present": {key: dict(value) for key, value in present.items()}})
         say(f"{label}: {len(current)} cells in {path}, {time.time() - started:.0f} s")
@@ -466,7 +474,7 @@ def power_group(master, purpose, clocked):
         return "clock tree buffers"
     if purpose in HOLD_PURPOSES:
         return "hold buffers"
-    if purpose in ("repair buffers", "timing rebuffers", "port buffers", "tie cells"):
+    if purpose in ("repair buffers", "timing rebuffers", "port buffers", "tie cells", "spare cells"):
         return purpose
     return "combinational logic"
 
@@ -810,6 +818,10 @@ def write_report(arguments, context):
     rows = [["standard cells", count(last["cells"])],
             ["cell area um2", f"{last['area']:,.2f}"],
             ["cell_area_um2 in runs/signoff.csv", f"{totals['recorded_area']:,.2f}"],
+            ["spare cells", f"{count(sum(last['present'].get('spare cells', {}).values()))} "
+                            f"({totals['spare_area']:,.2f} um2)"],
+            ["cell area without spare cells um2", f"{last['area'] - totals['spare_area']:,.2f}"],
+            ["decap cells (no Liberty view, no power)", f"{count(last['decaps'][0])} ({last['decaps'][1]:,.1f} um2)"],
             ["SRAM macros", f"{last['macros'][0]} ({last['macros'][1]:,.1f} um2)"],
             ["SLVT cells", f"{count(totals['slvt'])} ({100 * totals['slvt'] / last['cells']:.1f}%)"],
             ["SLVT cell area um2", f"{totals['slvt_area']:,.1f} ({100 * totals['slvt_area'] / last['area']:.1f}%)"]]
@@ -939,11 +951,15 @@ def main():
     slvt_area = sum(number * master_areas[master] for present in last["present"].values()
                     for master, number in present.items() if flavour(master) == "SLVT")
 
+    spare_area = sum(number * master_areas[master]
+                     for master, number in last["present"].get("spare cells", {}).items())
+
     context = {"corners": results, "conditions": conditions, "stages": stages, "odb": arguments.odb,
                "netlist": arguments.netlist, "spef": arguments.spef if spef else None,
                "window": (load_start, load_stop), "clock_tree": clock_tree, "master_areas": master_areas,
                "placement_repairs": stage_data["placement_repairs"],
-               "totals": {"recorded_area": recorded_area, "slvt": slvt, "slvt_area": slvt_area}}
+               "totals": {"recorded_area": recorded_area, "slvt": slvt, "slvt_area": slvt_area,
+                          "spare_area": spare_area}}
     write_report(arguments, context)
     say(f"wrote {arguments.out}")
 

@@ -64,9 +64,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's own tests, `signoff run signoff/nice.toml --only lock,design,bench,coverage`,
-the mutant check, the four-state reset simulation (and its planted fault), the flow through global placement and
-scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed
-database, and the floorplan and scan check (and its planted fault).
+`signoff run signoff/nice_eco1.toml --only lock,design,bench` on the copy patched for release
+1.2.1, the mutant check, the four-state reset simulation (and its planted fault), the flow
+through global placement and scan stitching with its constraint, macro and supply checks,
+`signoff run --early` on the placed database, and the floorplan and scan check (and its three
+planted faults).
 
 CI fails when the mutant check falls below its bar. Of the 30 mutants that signoff draws over
 all modules, 25 to 27 are caught (26 needed), and 16 of the 20 control mutants (14 needed). The
@@ -97,14 +99,15 @@ stage is redone when the content of its inputs changes, and saves its database i
 
 | Target | Result |
 |---|---|
-| `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, detailed placement and its timing report |
+| `make place` | synthesis, scan swap, floorplan, pins, taps, power grid, global placement, scan stitching, spare cell groups, detailed placement and its timing report |
 | `make cts` | clock trees, with slow leaves divided and the `core_clk` root padded to its mean, and setup and hold repair at SS and FF |
 | `make route` | global routing with repair, repair repeated on new routes until it passes, detailed routing to no marker, and the rerouting ECO, which trims the `core_clk` mean with the port buffer and a root pad, splits slow clock leaves, delays register inputs under their port's hold margin, buffers the last hold and slew misses and routes again, or passes a clean database on |
-| `make gds` | fill and parasitics, the threshold-voltage ECO, the final database and netlist, the GDS and its picture |
+| `make gds` | decap and fill, parasitics, the threshold-voltage ECO, the final database and netlist, the GDS and its picture |
 | `make views` | abstract LEF, timing models at SS and FF, netlist, the SDC of both modes and the SPEF in `build/flow/views` |
 | `make commit-views` | copies the abstract and both timing models to `views/`, which sign-off holds to the ones just built |
 | `make signoff` | all of the above, `signoff run signoff/nice.toml` on the final layout, and the own checks |
 | `make own-checks` | the project's own checks, each with a run that must fail on a bad input |
+| `make spare-report` | each spare group's place and contents, used or free, in `runs/spares-1.2.rst` |
 
 The own checks cover what the sign-off command does not measure:
 
@@ -114,7 +117,7 @@ The own checks cover what the sign-off command does not measure:
 | Four-state reset simulation | `scripts/reset_xcheck.py` | no control output unknown after reset |
 | Idle standard-cell power | `scripts/idle_power.py` | at most 15% of the sustained workload |
 | SLVT share of cells | `scripts/slvt_share.py` | at most 32% |
-| Utilization, outline, pins, chains | `scripts/check_floorplan.py` | 52% at freeze, 1.2:1, pin edges, nine chains |
+| Utilization, outline, pins, chains, spares | `scripts/check_floorplan.py` | 52% at freeze, 1.2:1, pin edges, nine chains, no free spare flop on a chain, every row site within 25 um of a complete spare group |
 | Insertion delay and port-register skew | `scripts/clock_report.py` | insertion at most 400 ps at SS, port registers within 30 ps of their mean |
 | Timing models against the block | `scripts/view_check.py` | arcs within 0.5 ps and clock-to-output within 5 ps of the block's extracted timing, at SS and FF |
 
