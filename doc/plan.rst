@@ -621,6 +621,7 @@ reach. ``make spare-report`` lists each group's place and contents, used or free
 Decap
 -----
 
-The fill stage places the kit's decap cells (``DECAPx10`` down to ``DECAPx1``) in every empty row
-site that one fits and plain filler in the single sites that remain. The decap cells have no
+The fill stage places the kit's decap cells (``DECAPx10`` down to ``DECAPx1``, in each of the three
+flavours) in every gap of the rows that one fits, and plain filler in the gaps of one to three
+sites that remain. The decap cells have no
 Liberty view, so they add nothing to the power figures.

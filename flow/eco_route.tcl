@@ -311,6 +311,7 @@ if {[mean_miss $base_means] > $mean_tolerance} {
 # register gains a buffer stage, and each buffer moves to its half's centre.
 set dbu [$block getDbUnitsPerMicron]
 set clones 0
+set split_nets {}
 foreach name $slow_leaves {
     set pins [dict get $leaves $name]
     set sinks {}
@@ -352,6 +353,7 @@ foreach name $slow_leaves {
         $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
         $buffer setPlacementStatus PLACED
     }
+    lappend split_nets [$net getName] [$clone_net getName]
     puts [format "eco: %s split, %d sinks stay on %s, %d move to clkbuf_eco_%d" $name $middle \
         [$leaf_buffer getName] [expr {[llength $sinks] - $middle}] $clones]
     incr clones
@@ -362,16 +364,41 @@ foreach name $slow_leaves {
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # Delay each input that still misses hold at either corner by a margin, with a
-# buffer next to its pin, where setup leaves room for it.
+# buffer next to its pin, where setup leaves room for it. A path that starts
+# or ends on a split leaf gets a wider margin, because the leaf's new wires are
+# only estimated here. In the first 1.2 build such paths from a split
+# sequencer leaf into the MAC array lost up to 15.1 ps of FF hold once routed,
+# and the worst ended at -10.1 ps.
 set hold_margin 5.0
+set split_hold_margin 20.0
 set hold_setup_room 40.0
 set hold_cell BUFx2_ASAP7_75t_R
 set eco_buffers 0
+proc on_split_leaf {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    if {$path eq ""} {
+        return 0
+    }
+    foreach point [list [get_property $path startpoint] $pin] {
+        set cells [get_cells -quiet -of_objects $point]
+        if {[llength $cells] == 0} {
+            continue
+        }
+        set clock_pin [[sta::sta_to_db_inst $cells] findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [[$clock_pin getNet] getName] in $::split_nets} {
+            return 1
+        }
+    }
+    return 0
+}
 for {set round 0} {$round < 4} {incr round} {
     set endpoints {}
     foreach pin $hold_pins {
         set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $hold_margin && [get_property $pin slack_max] > $hold_setup_room} {
+        if {$slack eq "" || $slack >= $split_hold_margin || [get_property $pin slack_max] <= $hold_setup_room} {
+            continue
+        }
+        if {$slack < $hold_margin || [on_split_leaf $pin]} {
             lappend endpoints [get_full_name $pin]
         }
     }
