@@ -348,7 +348,8 @@ against the sign-off configuration, the testbench limits and the release 1.1 mar
        spare flops apart from the design's flops.
      - ``scripts/check_floorplan.py`` on the placed and final databases, and its planted spare
        flop on a chain
-     - passes on the placed database of release 1.2; final database below
+     - passes on the placed and final databases of the 1.2 build of ``82d2755``, with the
+       planted spare flop on a chain failing as it must
    * - ER-4
      - "Nearest chain" can put a ``core_clk`` flop on chain 8 near the APB pins, or an
        ``apb_pclk`` flop on a core chain. Shift-mode timing removes hold across the clocks, so
@@ -374,7 +375,7 @@ against the sign-off configuration, the testbench limits and the release 1.1 mar
      - The table and picture show the newest release's run and name its commit, and each
        earlier release keeps a line with its commit and how to build it.
      - the README of each release
-     - open until release 1.2 is recorded
+     - passes for the 1.2 build of ``82d2755``; the release builds of 1.2 and 1.2.1 are open
    * - LR-11
      - Setup ends 0.9 ps above the repair floor and the ``core_clk`` SS mean 0.7 ps under its
        5 ps bar, so spares near the tree or new loads on leaves can push either over.
@@ -382,4 +383,5 @@ against the sign-off configuration, the testbench limits and the release 1.1 mar
      - Spare flops are tied off the clock trees, and the ECO hangs new flops on existing
        leaves only, with the clock report and sign-off run on both databases.
      - the clock reports and sign-off runs of releases 1.2 and 1.2.1
-     - open until both runs
+     - 1.2 build: setup +10.1 ps, ``core_clk`` SS mean 3.8 ps after 1.0's, sign-off and clock
+       report pass; 1.2.1 open

@@ -10,11 +10,13 @@ resets and scan ports and its two supplies, and time it at the top with its timi
 Each table below names the run that gave its figures. Release 1.0 (commit ``31720aa``) is the
 signed-off block, built by one ``make signoff`` from an empty build folder
 (``runs/release-1.0.rst``), and its views are those of that commit. The views now under
-``views/`` are those of the release 1.1 build (commit ``7f36525``, the same byte for byte as
-those of the build of ``7c48a45``), which recovers power and area with the same outline, pins
-and scan. Its clock means lie within 5 ps of 1.0's and every
-port keeps at least 1.0's hold margin, so it replaces 1.0 at a top balanced to 1.0
-(``runs/release-1.1.rst``).
+``views/`` are those of the release 1.2 build of commit ``82d2755``, which adds spare cells and
+decap to release 1.1 (commit ``7f36525``) with the same outline, pins and scan. Its abstract is
+the same byte for byte as 1.1's, and its timing models differ from 1.1's only in their figures.
+Release 1.1 recovers power and area against 1.0. Both keep their clock means within 5 ps of
+1.0's and every port at or above 1.0's hold margin, so each replaces 1.0 at a top balanced to
+1.0 (``runs/release-1.1.rst``, ``runs/release-1.2.rst``). The tables below give 1.1's figures
+where they name it. The 1.2 build's means and port margins are in ``runs/release-1.2.rst``.
 Where the two differ for the top, both are given. Where an open item touches the top, it is
 given below.
 

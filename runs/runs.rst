@@ -215,3 +215,30 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers; DRC passes
      - 8,779
      - ``release-1.1.rst``
+   * - 1.2 build, first attempt (spares, LVT decap)
+     - fill stage; FF hold -10.1 ps on five MAC-array inputs behind a split sequencer leaf
+     - +25.1 (fill stage, before the swap-back)
+     - 0
+     - -10.1 (FF)
+     - 0
+     - 0 router markers
+     - not measured
+     - ``release-1.2.rst``
+   * - 1.2 build, second attempt (20 ps hold margin on split leaves, decap in every flavour)
+     - GDS and views; sign-off stopped after grid failed on 1,786 spare supply pins
+     - +26.9 (fill stage, before the swap-back)
+     - 0
+     - +1.1 (FF, fill stage)
+     - 0
+     - 0 router markers
+     - 8,931 with spares
+     - ``release-1.2.rst``
+   * - 1.2 build of ``82d2755`` (spare supply pins connected at fill)
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS, every own check passed
+     - +10.1 (extracted, after the swap-back)
+     - 0
+     - +10.5 (FF, both modes)
+     - 0
+     - 0 router markers; DRC passes
+     - 8,931 (8,783 without spares)
+     - ``release-1.2.rst``, ``power-1.2.rst``, ``spares-1.2.rst``

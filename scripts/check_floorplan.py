@@ -118,6 +118,7 @@ def splice_spare(block, path):
                  for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
     link = first.findITerm("QN").getNet()
     following = [iterm for iterm in link.getITerms() if iterm.getMTerm().getName() == "SI"]
+    flop.setDoNotTouch(False)
     flop.findITerm("SI").getNet().setDoNotTouch(False)
     flop.findITerm("SI").disconnect()
     flop.findITerm("SI").connect(link)

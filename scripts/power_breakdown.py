@@ -484,6 +484,9 @@ def sta_group(master, outputs, clocked):
         return "macro"
     if clocked == outputs:
         return "clock"
+    # report_power counts a clock gate that drives no clock, such as a spare, as combinational
+    if master.startswith("ICG") and clocked == 0:
+        return "combinational"
     if SEQUENTIAL.match(master):
         return "sequential"
     return "combinational"

@@ -8,37 +8,48 @@ ASAP7 block, `nice`, clocked at 1.0 GHz, with six 64x256 SRAMs. Residuals arrive
 AXI4-Stream on the west edge, whitening matrices leave on a 256-bit AXI4-Stream on the east edge,
 and an APB3 slave on the north edge holds the configuration.
 
-![Routed and filled layout of route 5: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells and fill in green, pins in red](runs/route-5.png)
+![Routed and filled layout of the release 1.2 build: SRAMs in blue along the north and south edges, channel keep-outs in pink, cells, spares, decap and fill in green, pins in red](runs/release-1.2.png)
 
-Release 1.0 is commit `31720aa`. One `make signoff` in a clean checkout of it, with an empty
-build folder, rebuilt the block from RTL in 85 minutes and gave SIGNOFF PASS with nothing
-pending, every own check passing, and then `signoff run signoff/nice.toml --release` passed too
-(`runs/release-1.0.rst`). The release repeated route 5 exactly: the same router passes, the same
-views byte for byte and the same sign-off figures. The table gives each target of the
-specification against what route 5 measured at commit `3804fb0`, the commit of route 5's last
-flow change, and release 1.0 measured the same at `31720aa`. Figures that rest on the SRAM's
-timing and power views are estimates, because the SRAM has only a typical view, which the
-constraints derate by 10%.
+Release 1.2 adds spare cell groups and decap to release 1.1's block, so that a late change can be
+made in the metal layers alone, with the same RTL, constraints, outline, pins and chains. The
+table gives each target of the specification against the build of commit `82d2755` (the flow of
+release 1.2), run in the working checkout: SIGNOFF PASS with nothing pending, 29 passed, and
+every own check passed (`runs/release-1.2.rst`). That build is not yet the release: one
+`make signoff` from a clean checkout with an empty build folder and the `--release` run are
+still to be made. Release 1.1 (commit `7f36525`) is the last release built that way. Figures
+that rest on the SRAM's timing and power views are estimates, because the SRAM has only a
+typical view, which the constraints derate by 10%.
 
-| Target | Specification | Measured in route 5 | Run |
+| Target | Specification | Measured in the 1.2 build | Run |
 |---|---|---|---|
-| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/route-5.rst` |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/route-5.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20 in the sign-off run; 25 to 27 of 30 in CI runs (see Tests) | `runs/route-5.rst` |
-| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +20.5 ps, extracted, with no threshold-voltage swap | `runs/route-5.rst` |
-| Core clock hold, SS and FF, 10 ps | slack >= 0 | +5.3 ps at FF, +16.6 ps at SS, in both modes | `runs/route-5.rst` |
-| Slew and capacitance | Liberty limits | no violation at any corner | `runs/route-5.rst` |
-| Clock-pin slew | at most 60 ps at TT | 46.8 ps, no pin over | `runs/route-5.rst` |
-| SLVT share of cells | at most 32% | 22.9% of 68,844 cells | `runs/route-5.rst` |
-| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 55.5% on the final database | `runs/freeze.rst` |
-| Throughput goal at LANES = 2 | at most 3,400 cycles per RBG | 2,540 | `runs/route-5.rst` |
+| Function | bit exact with the model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | `runs/release-1.2.rst` |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `runs/release-1.2.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20 in the sign-off run; 25 to 27 of 30 in CI runs (see Tests) | `runs/release-1.2.rst` |
+| Core clock setup, SS, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +10.1 ps, extracted | `runs/release-1.2.rst` |
+| Core clock hold, SS and FF, 10 ps | slack >= 0 | +10.5 ps at FF, +37.5 ps at SS, in both modes | `runs/release-1.2.rst` |
+| Slew and capacitance | Liberty limits | no violation at any corner | `runs/release-1.2.rst` |
+| Clock-pin slew | at most 60 ps at TT | 49.1 ps | `runs/release-1.2.rst` |
+| SLVT share of cells | at most 32% | 3.2% of 68,407 cells | `runs/release-1.2.rst` |
+| Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 54.9% on the final database | `runs/freeze.rst` |
+| Throughput goal at LANES = 2 | at most 3,400 cycles per RBG | 2,540 | `runs/release-1.2.rst` |
 | Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
-| Idle standard-cell power | at most 15% of full load | 5.64% (1.117 of 19.810 mW, TT) | `runs/route-5.rst` |
-| Routing, M1 to M7, power on M8 and M9 | no router marker | 0 markers; sign-off routing check passes | `runs/route-5.rst` |
-| Static IR drop | at most 2% per rail | 0.66% (4.60 mV) on VSS, 0.64% on VDD | `runs/route-5.rst` |
-| DRC and LVS | no marker beyond a stock block's | passes on 76 of 378 windows; LVS passes | `runs/route-5.rst` |
-| Insertion delay, SS | at most 400 ps | 373.9 ps | `runs/route-5.rst` |
-| Port-register skew | sign-off 50 ps; project 30 ps of the mean | sign-off 29.6 ps (pass); own 10.8 ps of their mean and 15.3 ps of all registers' at SS | `runs/route-5.rst` |
+| Standard-cell power on the workload, TT | at most 18.24 mW, spares counted | 17.52 mW in sign-off, 17.410 mW in the idle-power check | `runs/release-1.2.rst` |
+| Idle standard-cell power | at most 15% of full load | 4.81% (0.837 of 17.410 mW, TT) | `runs/release-1.2.rst` |
+| Cell area | at most 8,864 um2 without spares | 8,782.58 um2, and 148.70 um2 of spares | `runs/release-1.2.rst` |
+| Spare cells | every row site within 25 um of a complete group | 47 groups of 22 cells, every site within reach | `runs/spares-1.2.rst` |
+| Routing, M1 to M7, power on M8 and M9 | no router marker | 0 markers; sign-off routing check passes | `runs/release-1.2.rst` |
+| Static IR drop | at most 2% per rail | 0.77% (5.38 mV) on the worse rail | `runs/release-1.2.rst` |
+| DRC and LVS | no marker beyond a stock block's | passes on 76 of 378 windows; LVS passes | `runs/release-1.2.rst` |
+| Insertion delay, SS | at most 400 ps | 371.2 ps | `runs/release-1.2.rst` |
+| Port-register skew | sign-off 50 ps; project 30 ps of the mean | sign-off 15.6 ps (pass); own 18.7 ps of their mean and 15.6 ps of all registers' at SS | `runs/release-1.2.rst` |
+| Drop-in for 1.0 | clock means within 5 ps of 1.0's, port hold at least 1.0's | `core_clk` +3.8, +0.7, -1.2 ps and `apb_pclk` -2.9, -2.4, -2.1 ps at SS, TT and FF; every port's hold above 1.0's | `runs/release-1.2.rst` |
+
+| Release | Commit | How to build it |
+|---|---|---|
+| 1.0 | `31720aa` | check out the commit in a clean folder, link `build` to an empty folder, `make signoff` (`runs/release-1.0.rst`) |
+| 1.1 | `7f36525` | the same, from that commit (`runs/release-1.1.rst`) |
+| 1.2 | not yet made | the build of `82d2755` above; the clean-checkout build and `--release` run are open |
+| 1.2.1 | not yet made | the capped-RBG counter as a metal-only ECO on 1.2; its patch and function checks are in `eco/`, the ECO stage is not built yet |
 
 ## Documents
 
@@ -178,6 +189,17 @@ every port keeps at least 1.0's hold margin.
 | Insertion, port registers, SLVT | at most 400 ps, within 30 ps, at most 32% | 381.0 ps, 18.5 ps, 3.0% | met |
 | Setup | at least the repair floor of 10 ps | +10.9 ps at SS | met |
 | Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 passed, and every own check passed in one `make signoff`; `--release` SIGNOFF PASS, 30 passed, on the build of `7c48a45` | met |
+
+Release 1.2 (spare cells and decap): 47 spare groups after scan stitching, each row site within
+25 um of a complete group, and decap in every gap of four sites or more. The build of
+`82d2755` gave SIGNOFF PASS and passed every own check, and holds every 1.1 target with the
+spares counted (`runs/release-1.2.rst`, `runs/spares-1.2.rst`, `runs/power-1.2.rst`). Its
+clean-checkout `make signoff` and `--release` run are open.
+
+Release 1.2.1 (capped-RBG counter as a metal-only ECO on 1.2): the RTL, model, case generator
+and testbench changes are patches in `eco/`, which `make eco-source` applies to a copy in
+`build/eco1/src`, and `signoff/nice_eco1.toml` judges it. The patched bench passes its twelve
+runs in CI. The ECO stage on 1.2's routed database, its sign-off run and the record are open.
 
 The build of `052de45`, before the trim, met power and area but missed the means (7.4 to 8.5 ps
 early) and the residual stream inputs' hold (52.5 and 11.6 ps); `runs/release-1.1.rst` keeps
