@@ -11,8 +11,8 @@ The build below is of the flow at commit ``82d2755``, run in the working checkou
 linked to a new, empty folder. It gave SIGNOFF PASS with nothing pending, and every own check
 passed. It took three attempts, whose stages the build folder kept where their inputs did not
 change: synthesis to route repair ran once, the rerouting ECO twice and the fill stage three
-times. It is not yet the release build: one ``make signoff`` from a clean checkout and the
-``--release`` run have not been made.
+times. ``signoff run signoff/nice.toml --release -j 6`` then passed on it (below). It is not yet
+the release build, since one ``make signoff`` from a clean checkout has not been made.
 
 First attempt: hold after the rerouting ECO
 -------------------------------------------
@@ -130,7 +130,7 @@ margin to keep, read 56.4 and 15.4 ps, against 6.3 ps at FF in 1.1.
 Targets
 -------
 
-* SIGNOFF PASS, every own check: met in this build. ``--release`` not run.
+* SIGNOFF PASS, every own check and ``--release``: met in this build.
 * Standard-cell power, spares counted: 17.52 mW against at most 18.24. The decap cells have no
   Liberty view, so they add nothing to any power figure.
 * Cell area without spares: 8,782.58 um2 against at most 8,864. The spares take 148.70 um2,
@@ -143,11 +143,21 @@ Targets
 The hand-off LEF is the same byte for byte as release 1.1's, and ``views/`` holds this build's
 timing models.
 
+``--release`` run
+-----------------
+
+With ``runs/signoff.csv`` as this build's ``--record`` wrote it (committed in ``de304ea``), the
+release run took 1,412 s beside a CI rehearsal and ended::
+
+   PASS  mutants      2 of 2 items passed, 1404 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS nice: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not run, and weaknesses
 -----------------------
 
-* The clean-checkout ``make signoff`` and ``signoff run signoff/nice.toml --release`` of release
-  1.2 were not run.
+* The clean-checkout ``make signoff`` of release 1.2 was not run.
 * Setup ends 0.1 ps above the threshold-voltage ECO's 10 ps floor, since that stage trades the
   rest for power.
 * The 20 ps margin on split leaves rests on one build's 15.1 ps loss. The stage still times

@@ -234,7 +234,7 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 8,931 with spares
      - ``release-1.2.rst``
    * - 1.2 build of ``82d2755`` (spare supply pins connected at fill)
-     - GDS, views, full sign-off run and own checks, SIGNOFF PASS, every own check passed
+     - GDS, views, full sign-off run and own checks, SIGNOFF PASS, every own check passed; ``--release`` SIGNOFF PASS
      - +10.1 (extracted, after the swap-back)
      - 0
      - +10.5 (FF, both modes)

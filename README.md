@@ -14,9 +14,9 @@ Release 1.2 adds spare cell groups and decap to release 1.1's block, so that a l
 made in the metal layers alone, with the same RTL, constraints, outline, pins and chains. The
 table gives each target of the specification against the build of commit `82d2755` (the flow of
 release 1.2), run in the working checkout: SIGNOFF PASS with nothing pending, 29 passed, and
-every own check passed (`runs/release-1.2.rst`). That build is not yet the release: one
-`make signoff` from a clean checkout with an empty build folder and the `--release` run are
-still to be made. Release 1.1 (commit `7f36525`) is the last release built that way. Figures
+every own check passed, and `signoff run signoff/nice.toml --release` passed on it, 30 passed
+(`runs/release-1.2.rst`). That build is not yet the release: one `make signoff` from a clean
+checkout with an empty build folder is still to be made. Release 1.1 (commit `7f36525`) is the last release built that way. Figures
 that rest on the SRAM's timing and power views are estimates, because the SRAM has only a
 typical view, which the constraints derate by 10%.
 
@@ -48,7 +48,7 @@ typical view, which the constraints derate by 10%.
 |---|---|---|
 | 1.0 | `31720aa` | check out the commit in a clean folder, link `build` to an empty folder, `make signoff` (`runs/release-1.0.rst`) |
 | 1.1 | `7f36525` | the same, from that commit (`runs/release-1.1.rst`) |
-| 1.2 | not yet made | the build of `82d2755` above; the clean-checkout build and `--release` run are open |
+| 1.2 | not yet made | the build of `82d2755` above, with `--release` passed; the clean-checkout build is open |
 | 1.2.1 | not yet made | the capped-RBG counter as a metal-only ECO on 1.2; its patch and function checks are in `eco/`, the ECO stage is not built yet |
 
 ## Documents
@@ -193,8 +193,8 @@ every port keeps at least 1.0's hold margin.
 Release 1.2 (spare cells and decap): 47 spare groups after scan stitching, each row site within
 25 um of a complete group, and decap in every gap of four sites or more. The build of
 `82d2755` gave SIGNOFF PASS and passed every own check, and holds every 1.1 target with the
-spares counted (`runs/release-1.2.rst`, `runs/spares-1.2.rst`, `runs/power-1.2.rst`). Its
-clean-checkout `make signoff` and `--release` run are open.
+spares counted (`runs/release-1.2.rst`, `runs/spares-1.2.rst`, `runs/power-1.2.rst`), and
+`--release` passed on it. Its clean-checkout `make signoff` is open.
 
 Release 1.2.1 (capped-RBG counter as a metal-only ECO on 1.2): the RTL, model, case generator
 and testbench changes are patches in `eco/`, which `make eco-source` applies to a copy in
