@@ -141,7 +141,9 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True, help="folder for eco.odb, scan_chains.json and eco_map.json")
     parser.add_argument("--buffer-span", type=float, default=25.0,
-                        help="um of span over which three or more new loads on a net get a spare buffer")
+                        help="um of span over which new loads get a spare buffer")
+    parser.add_argument("--buffer-reach", type=float, default=35.0,
+                        help="um within which a free spare buffer must lie")
     parser.add_argument("--avoid", nargs="*", default=[], help="spares to leave free, such as one whose pins the router cannot reach")
     args = parser.parse_args()
     out = Path(args.out)
@@ -319,7 +321,7 @@ def main():
                 cost = gate_cost(number, centre(spare))
 
     # Note every pin and net of the base, to tell the loads that the patch adds
-    block_nets_before = {net.getName(): True for net in block.getNets()}
+    block_nets_before = {net.getName() for net in block.getNets()}
     base_pins = {(iterm.getInst().getName(), iterm.getMTerm().getName(), iterm.getNet().getName())
                  for inst in block.getInsts() for iterm in inst.getITerms() if iterm.getNet() is not None}
 
@@ -449,39 +451,53 @@ def main():
         say(f"{name}: clock {clock.getName()}, scan enable {enable.getName()}, chain {index} after "
             f"{before.getName()} ({distance(centre(before), centre(inst)) / 1000:.1f} um), before {after.getName()}")
 
-    # Buffer each base net on which the patch hangs three or more new loads
-    # over a long span, and each new net with five or more over three times
-    # that span, with a free spare buffer at the loads' centre. On the final
-    # 1.2 database the unbuffered hold-register enable reached 478 ps at SS
-    # (limit 320) and slowed the base's own hold muxes too. Each group has one
-    # buffer, so the nearest free one soon lies far off: buffer only these.
+    # Buffer each base net on which the patch hangs three or more loads over a
+    # long span at their centre, and one or two loads over twice that span
+    # next to the driver. New nets get one at the centre of five or more loads
+    # over twice the span. On the final 1.2 database the unbuffered
+    # hold-register enable reached 478 ps at SS (limit 320) and slowed the
+    # base's own hold muxes too, and the sequencer's reset copy 390 ps. Each
+    # group has one buffer, so the nets with most loads go first, and a buffer
+    # further than the reach is not taken.
     buffer_master = "BUFx2_ASAP7_75t_L"
     span_limit = int(args.buffer_span * 1000)
-    buffered = []
+    reach = int(args.buffer_reach * 1000)
+    candidates = []
     for net in list(block.getNets()):
         if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getName().startswith("spare_"):
             continue
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
                  and (iterm.getInst().getName(), iterm.getMTerm().getName(), net.getName()) not in base_pins]
-        original = block_nets_before.get(net.getName(), False)
-        if len(loads) < (3 if original else 5) or any(iterm.getMTerm().getName() in ("CLK", "SE") for iterm in loads):
+        original = net.getName() in block_nets_before
+        if not loads or any(iterm.getMTerm().getName() in ("CLK", "SE") for iterm in loads):
             continue
         points = [centre(iterm.getInst()) for iterm in loads]
         source = driver_point(net)
         if source is not None:
             points.append(source)
         span = max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
-        if span <= (span_limit if original else 3 * span_limit):
+        if original and (span > 2 * span_limit or (len(loads) >= 3 and span > span_limit)):
+            place = source if source is not None and len(loads) < 3 else mean(points[:len(loads)])
+        elif not original and len(loads) >= 5 and span > 2 * span_limit:
+            place = mean(points[:len(loads)])
+        else:
             continue
-        buffer = spares.take(buffer_master, mean(centre(iterm.getInst()) for iterm in loads))
+        candidates.append((-len(loads), net.getName(), net, loads, span, place))
+    buffered = []
+    for _, name, net, loads, span, place in sorted(candidates):
+        free = spares.free.get(buffer_master, [])
+        if not free or min(distance(centre(inst), place) for inst in free) > reach:
+            say(f"{name}: {len(loads)} new loads over {span / 1000:.0f} um, no free buffer within reach")
+            continue
+        buffer = spares.take(buffer_master, place)
         release(buffer)
         output = odb.dbNet_create(block, f"eco1_buffered_{len(buffered)}")
         attach(buffer.findITerm("A"), net)
         attach(buffer.findITerm("Y"), output)
         for iterm in loads:
             move(iterm, output)
-        buffered.append({"spare": buffer.getName(), "master": buffer_master, "pins": {"A": net.getName(), "Y": output.getName()}})
-        say(f"{net.getName()}: {len(loads)} new loads over {span / 1000:.0f} um behind {buffer.getName()}")
+        buffered.append({"spare": buffer.getName(), "master": buffer_master, "pins": {"A": name, "Y": output.getName()}})
+        say(f"{name}: {len(loads)} new loads over {span / 1000:.0f} um behind {buffer.getName()}")
     mapped += buffered
 
     # Rename each flop to its register, so that the comparison pairs them by name
