@@ -123,8 +123,9 @@ Specification review
    * - SR-2
      - A long output stall lets the next RBG of the carrier overwrite the X still being sent.
      - high
-     - Output is the last step of an RBG's schedule: the sequencer starts nothing else until the
-       eighth beat is accepted, so no X row, exponent or side field can change under a stall.
+     - Output is the last step of an RBG's schedule: the sequencer starts nothing else until row 7
+       is loaded into the output register, which holds it with its side fields, so no X row,
+       exponent or side field can change under a stall.
      - bench ``backpressure`` (stall of 8,000 cycles, longer than two capped RBGs at LANES = 2)
      - passes
    * - SR-3

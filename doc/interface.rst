@@ -74,16 +74,17 @@ tuser differs from the RBG's first beat         the RBG is dropped at that beat;
                                                 including the next beat with tlast
 ==============================================  ============================================================
 
-A drop makes the carrier's next accepted RBG a first RBG. Beats discarded after a drop may belong
-to another RBG, which is then lost without being counted, and its carrier sees an index gap.
+The beat with tlast that ends a discard can be the faulty beat itself. A drop makes the carrier's
+next accepted RBG a first RBG. Beats discarded after a drop may belong to another RBG, which is
+then lost without being counted, and its carrier sees an index gap.
 
 ``s_axis_tready`` is a register gated by the synchronized core reset, so it is low during a core
 reset. Otherwise it is high while ``stream_in`` has a free RE buffer for the RBG being received, or
 is discarding. It falls one beat ahead, only when the beat at the port could be the last of its RBG
-and the other buffer is still full, so a well-formed RBG is always accepted whole; a faulty beat in
-the last position can cause a one-cycle bubble. With both
-RE buffers full, it stays low until the sequencer releases one, which happens when the R formation
-of the older RBG ends.
+and the other buffer is still full, so a well-formed RBG is always accepted whole. A faulty beat in
+one of the last two positions can cause a one-cycle bubble, after that beat or after the next one.
+With both RE buffers full, it stays low until the sequencer releases one, which happens when the R
+formation of the older RBG ends.
 
 Whitening stream
 ----------------
@@ -91,10 +92,12 @@ Whitening stream
 Each RBG that is not dropped gives exactly eight beats, in the order the RBGs were accepted, rows 0
 to 7, with ``m_axis_tlast`` on row 7. The beats follow the AXI4-Stream rules: once
 ``m_axis_tvalid`` is high, ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` hold until
-``m_axis_tready`` is high. The output is the last step of an RBG's schedule, so while
-``m_axis_tready`` is held low, the sequencer waits and starts no further RBG. The X being sent is
-therefore never overwritten, however long the stall. Input continues until both RE buffers are
-full.
+``m_axis_tready`` is high. The output register of ``stream_out`` drives ``m_axis_*``.
+
+While rows 0 to 6 wait, the sequencer starts no further RBG. An RBG ends when row 7 is loaded into
+the output register, so while row 7 waits, the next RBG is processed up to its own first row. The X
+being sent is therefore never overwritten, however long the stall. Input is accepted until both RE
+buffers hold a complete RBG that cannot start.
 
 During a core reset ``m_axis_tvalid`` is low, and a beat that was offered is withdrawn: the rest of
 that RBG's output is lost.
@@ -102,10 +105,10 @@ that RBG's output is lost.
 APB registers
 -------------
 
-APB3 transfers to the configuration registers complete in the access phase with no wait state.
-A read of ``STATUS`` waits for the core handshake (five APB cycles in all, sometimes six, at
-1.0 GHz and 100 MHz) and ends with an error while the core is in reset. An RBG counts as output
-when its eighth beat is loaded into the output register. Bits not listed read as zero and ignore
+Every transfer except a ``STATUS`` read completes in the access phase with no wait state. A read
+of ``STATUS`` waits for the core handshake (five APB cycles in all, sometimes six, at 1.0 GHz and
+100 MHz) and ends with an error while the core is in reset. An RBG counts as output from the core
+cycle after its eighth beat appears on ``m_axis_tdata``. Bits not listed read as zero and ignore
 writes. Every configuration write flips the crossing toggle, even when the value is unchanged.
 
 =======  ============  ======  =============  ================================================================
@@ -117,13 +120,18 @@ Offset   Register      Access  Reset          Fields
 0x00C    ``THRESH``    RW      0x00000100     15:0 convergence threshold, Q2.13 (0x100 is 1/32)
 0x010    ``CAP``       RW      0x00000003     3:0 iteration cap; a value above 8 in bits 3:0 stores 8
 0x014    ``STATUS``    RO      0x00000000     15:0 RBGs output (wraps), 23:16 RBGs dropped (saturates at
-                                              255), 24 busy (an RBG is waiting or in progress), 31:25 RBGs
-                                              capped (saturates at 127, from release 1.2.1)
+                                              255), 24 busy (a complete RBG waits in an RE buffer or is
+                                              being processed), 31:25 RBGs capped (saturates at 127,
+                                              from release 1.2.1)
 0x018    ``PARAMS``    RO      LANES          3:0 LANES, 11:8 scan chains (9)
 =======  ============  ======  =============  ================================================================
 
 A write to a read-only register or to an unmapped address has no effect and ends with
 ``apb_pslverr``. A read of an unmapped address returns zero with ``apb_pslverr``.
+
+``STATUS.busy`` is clear while an RBG is partly received or discarded, and once row 7 of the last
+RBG is in the output register, whether or not it has been taken. A clear busy bit therefore does
+not mean that the whitening stream has drained, and a core reset at that point withdraws row 7.
 
 ``STATUS.capped`` (bits 31:25) counts the RBGs output with the ``converged`` bit of
 ``m_axis_tuser`` clear, that is, the RBGs that ended at the cap without passing the check. It
@@ -138,11 +146,16 @@ Where requests meet
 ===================================================  ==========================================================
 Case                                                 Outcome
 ===================================================  ==========================================================
-APB write to a configuration register as an RBG      The core copies all four registers together. An RBG that
-starts                                               starts at least 40 ns after the write's access phase uses
-                                                     the new value, one that starts earlier uses the old one;
-                                                     in between the order is free, but an RBG never sees a mix
-                                                     of old and new registers.
+APB write to a configuration register as an RBG      The core copies all four registers together. With
+starts                                               ``apb_pclk`` at 100 MHz and ``core_clk`` at least four
+                                                     times faster, an RBG that starts at least 40 ns after the
+                                                     write's access phase uses the new value, and one that
+                                                     starts earlier uses the old one. In between the order is
+                                                     free, but an RBG never sees a mix of old and new
+                                                     registers. An RBG starts two core cycles after its last
+                                                     beat is accepted, or two core cycles after the previous
+                                                     RBG's row 7 is loaded into the output register, whichever
+                                                     is later, and never in the 32 cycles after a core reset.
 Configuration change during an RBG                   The RBG keeps the configuration it started with.
 Two writes within one RBG                            The RBG that starts next uses the last value written.
 Status read during a core reset                      Ends with ``apb_pslverr`` and ``apb_prdata`` zero, at once
@@ -160,9 +173,9 @@ APB reset during an RBG                              The RBG in flight completes
                                                      next RBG that starts uses the reset values.
 Core reset during an RBG                             The RBG is dropped without output and without counting;
                                                      both carriers start again with a first RBG.
-Input arriving while the output is stalled           Accepted until both RE buffers hold a complete RBG, then
-                                                     ``s_axis_tready`` stays low until the stall ends and the
-                                                     older buffer has been formed.
+Input arriving while the output is stalled           Accepted until both RE buffers hold a complete RBG that
+                                                     cannot start, then ``s_axis_tready`` stays low until the
+                                                     stall ends and the older buffer has been formed.
 Transfer in the first core cycle after a core reset  ``s_axis_tready`` is high from the third core edge after
 ends                                                 ``core_rst_n`` rises; that beat is accepted as the first
                                                      beat of an RBG. No RBG starts processing in the 32 cycles
@@ -180,9 +193,12 @@ Integration notes
 * Both resets may be asserted asynchronously. Hold each low for at least three cycles of its
   clock, with the clock running.
 * ``scan_en`` and ``scan_mode`` must be low in functional operation.
-* The configuration crossing relies on ``core_clk`` being several times faster than ``apb_pclk``
-  (tested at 1.0 GHz against 100 MHz, and at equal clocks of 100 MHz). With the core slower than the
-  APB clock, an APB reset can overtake a pending toggle.
+* ``core_clk`` must be at least four times faster than ``apb_pclk`` (tested at 1.0 GHz against
+  100 MHz). Back-to-back configuration writes at a smaller ratio can leave the core with a mix of
+  their values, and with the core slower than the APB clock an APB reset can overtake a pending
+  toggle.
+* ``apb_pclk`` may stop between transfers once one edge has followed the last write, since that
+  edge flips the write's toggle.
 * ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are each a register ANDed with the
   synchronized reset of its domain.
 * The output delay budget assumes the combiner registers ``m_axis_*`` within 500 ps of the clock

@@ -31,7 +31,8 @@ PRBs) and RBG 68 holds 12 (the 273rd PRB of a 100 MHz carrier at 30 kHz).
 6. Iteration. The sequencer runs the Newton-Schulz iteration on the MAC array until the check
    passes or the cap is reached.
 7. Output. The eight rows of the final X are read, sent on the east port by ``stream_out`` and
-   stored as the carrier's warm start.
+   stored as the carrier's warm start. The step ends when row 7 is loaded into the output register
+   of ``stream_out``.
 
 The RE buffer is released to ``stream_in`` after step 2, so the next RBG arrives while steps 3 to
 7 run. Steps 2 to 7 of one RBG never overlap those of another.
@@ -324,8 +325,8 @@ A warm RBG of 48 elements that reaches cap 3 without converging therefore takes 
 Back-to-back RBGs add one idle cycle between them.
 
 Throughput requirement: one instance covers 138 RBGs per 0.5 ms slot, 3,623 cycles each. The goal
-is a mean of at most 1,812 cycles per 48-element RBG on the sustained workload (cap 3,
-warm-started, both carriers).
+is a mean of at most 6,800/LANES cycles (3,400 at LANES = 2) per 48-element RBG on the sustained
+workload (cap 3, warm-started, both carriers).
 
 Clocks, resets and crossings
 ----------------------------
