@@ -211,7 +211,7 @@ view-check: $(VIEWS)/nice_ss.lib $(VIEWS)/nice_ff.lib
 
 .PHONY: signoff own-checks
 
-OWN_CHECKS := reset-check slvt-check utilization-check scan-check power-check clock-check view-check
+OWN_CHECKS := reset-check slvt-check utilization-check scan-check power-check clock-check view-check slot-check
 .PHONY: $(OWN_CHECKS)
 
 slvt-check: $(RESULTS)/final.odb
@@ -235,6 +235,13 @@ power-check: $(RESULTS)/final.odb
 clock-check: $(RESULTS)/final.odb
 	openroad -no_init -exit -python scripts/clock_report.py --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
 	openroad -no_init -exit -python scripts/clock_report.py --fault --odb $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
+
+# Time one slot of 138 RBGs on the RTL with a steady interferer (58 restarts)
+# and with one that turns at every index (every warm start restarts). The
+# second misses the slot at LANES = 2 and is listed in signoff/pending.
+slot-check:
+	python3 scripts/slot_check.py --steady --work build/slot-check
+	python3 scripts/slot_check.py --work build/slot-check
 
 # Break the workload's power down by group, threshold voltage and corner, and
 # count the cells that each stage inserted. This is a report, not a check.

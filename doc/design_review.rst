@@ -136,6 +136,17 @@ Specification review
        until it has seen it low, so the register cannot change under a completing read.
      - bench ``status_reset`` (reset swept across the handshake)
      - passes
+   * - SR-4
+     - At LANES = 2 and cap 3, an interferer whose direction alternates from one index to the
+       next restarts every warm start. A restarted RBG takes 3,888 cycles, and the slot of 138
+       RBGs takes 534,320 cycles, above its 500,000.
+     - high
+     - None in the design. Fitting every slot needs at least 253 cycles off each restart, a
+       change to the sequencer's schedule and a new layout. The miss is listed in
+       ``signoff/pending``, and the specification states that a slot fits while at most 72 of
+       its RBGs restart.
+     - ``make slot-check`` (``runs/slot-1.rst``)
+     - fails: 534,320 cycles; a slot with 58 restarts passes at 492,122
 
 Layout review
 -------------

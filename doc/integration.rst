@@ -7,6 +7,12 @@ domain on ``apb_pclk`` (100 MHz, asynchronous to the core), nine scan chains and
 mesh up to M9. You place it as one macro, connect its two streams, its APB slave, its clocks,
 resets and scan ports and its two supplies, and time it at the top with its timing models.
 
+One copy takes the 138 RBGs that its two carriers bring in a 0.5 ms slot only while at most 72 of
+them restart their warm start. A slot in which every warm start restarts, as with an interferer
+that changes direction from one RBG to the next, takes 534,320 core cycles, and the residual
+stream then backs up into the channel estimator (``doc/plan.rst``, Cycle counts;
+``runs/slot-1.rst``). This target is missed and listed in ``signoff/pending``.
+
 Each table below names the run that gave its figures. Release 1.0 (commit ``31720aa``) is the
 signed-off block, built by one ``make signoff`` from an empty build folder
 (``runs/release-1.0.rst``), and its views are those of that commit. The views now under

@@ -321,12 +321,18 @@ finish                                         1                         1
 =============================================  ========================  =============
 
 A warm RBG of 48 elements that reaches cap 3 without converging therefore takes 3,347, 2,332,
-1,783, 1,518 and 1,283 cycles at LANES = 2, 3, 4, 5 and 6. A first RBG is 16 cycles shorter.
-Back-to-back RBGs add one idle cycle between them.
+1,783, 1,518 and 1,283 cycles at LANES = 2, 3, 4, 5 and 6. A first RBG is 16 cycles shorter. A
+restart adds the abandoned square, check and update and the restart itself, so a restarted RBG
+that reaches cap 3 takes 3,888 cycles at LANES = 2. Back-to-back RBGs add one idle cycle between
+them.
 
-Throughput requirement: one instance covers 138 RBGs per 0.5 ms slot, 3,623 cycles each. The goal
-is a mean of at most 6,800/LANES cycles (3,400 at LANES = 2) per 48-element RBG on the sustained
-workload (cap 3, warm-started, both carriers).
+A 0.5 ms slot of 500,000 cycles must take the 138 RBGs of both carriers. At LANES = 2 and cap 3,
+a slot without restarts takes 460,744 cycles from its first beat to the eighth beat of its last
+RBG, and each restart adds 541, so one instance covers a slot only while at most 72 of its RBGs
+restart. A slot in which every warm start restarts takes 534,320 cycles and misses the
+requirement (``scripts/slot_check.py``, ``runs/slot-1.rst``). The goal is a mean of at most
+6,800/LANES cycles (3,400 at LANES = 2) per 48-element RBG on the sustained workload (cap 3,
+warm-started, both carriers).
 
 Clocks, resets and crossings
 ----------------------------

@@ -242,3 +242,12 @@ and area is the standard-cell area of the stage's database (macros excluded).
      - 0 router markers; DRC passes
      - 8,931 (8,783 without spares)
      - ``release-1.2.rst``, ``power-1.2.rst``, ``spares-1.2.rst``
+   * - slot check 1, LANES 2, one slot with 58 and one with 136 restarts
+     - RTL simulation; 492,122 and 534,320 cycles against 500,000, the second missed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - ``slot-1.rst``

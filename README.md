@@ -16,7 +16,9 @@ table gives each target of the specification against the build of commit `82d275
 release 1.2), run in the working checkout: SIGNOFF PASS with nothing pending, 29 passed, and
 every own check passed, and `signoff run signoff/nice.toml --release` passed on it, 30 passed
 (`runs/release-1.2.rst`). That build is not yet the release: one `make signoff` from a clean
-checkout with an empty build folder is still to be made. Release 1.1 (commit `7f36525`) is the last release built that way. Figures
+checkout with an empty build folder is still to be made. Release 1.1 (commit `7f36525`) is the last release built that way.
+The block is not signed off against every target: it misses the slot requirement when more than
+72 RBGs of a slot restart their warm start, which `signoff/pending` lists. Figures
 that rest on the SRAM's timing and power views are estimates, because the SRAM has only a
 typical view, which the constraints derate by 10%.
 
@@ -32,7 +34,7 @@ typical view, which the constraints derate by 10%.
 | SLVT share of cells | at most 32% | 3.2% of 68,407 cells | `runs/release-1.2.rst` |
 | Outline | 1.2:1, set at freeze from 52% | 198.72 x 167.40 um core, 54.9% on the final database | `runs/freeze.rst` |
 | Throughput goal at LANES = 2 | at most 3,400 cycles per RBG | 2,540 | `runs/release-1.2.rst` |
-| Slot requirement | 138 RBGs in 500,000 cycles | 3,347 cycles for a capped RBG, 3,623 allowed | `doc/plan.rst` |
+| Slot requirement | 138 RBGs in 500,000 cycles | missed when warm starts restart: a restarted capped RBG takes 3,888 cycles, a slot in which every warm start restarts 534,320, and a slot fits with at most 72 restarts (492,122 with 58) | `runs/slot-1.rst` |
 | Standard-cell power on the workload, TT | at most 18.24 mW, spares counted | 17.52 mW in sign-off, 17.410 mW in the idle-power check | `runs/release-1.2.rst` |
 | Idle standard-cell power | at most 15% of full load | 4.81% (0.837 of 17.410 mW, TT) | `runs/release-1.2.rst` |
 | Cell area | at most 8,864 um2 without spares | 8,782.58 um2, and 148.70 um2 of spares | `runs/release-1.2.rst` |
@@ -131,6 +133,7 @@ The own checks cover what the sign-off command does not measure:
 | Utilization, outline, pins, chains, spares | `scripts/check_floorplan.py` | 52% at freeze, 1.2:1, pin edges, nine chains, no free spare flop on a chain, every row site within 25 um of a complete spare group |
 | Insertion delay and port-register skew | `scripts/clock_report.py` | insertion at most 400 ps at SS, port registers within 30 ps of their mean |
 | Timing models against the block | `scripts/view_check.py` | arcs within 0.5 ps and clock-to-output within 5 ps of the block's extracted timing, at SS and FF |
+| Slot of 138 RBGs on the RTL | `scripts/slot_check.py` | at most 500,000 cycles, with a steady interferer and with one that turns at every index; the second fails |
 
 ## RTL freeze
 
@@ -156,7 +159,7 @@ trees, the flow to a routed, filled and clean GDS with timing closed before any 
 and threshold-voltage ECO stages, the hand-off views with their own check against the block, the
 own checks, the RTL freeze, and the formal comparison of the final netlist with the RTL.
 
-Signed off: route 5 gave SIGNOFF PASS with nothing in `signoff/pending`, and every own check
+Route 5 gave SIGNOFF PASS with nothing in `signoff/pending`, and every own check of that time
 passed on the same database (`runs/route-5.rst`).
 
 Release 1.0: commit `31720aa`, built and judged by one `make signoff` from an empty build folder
@@ -205,7 +208,9 @@ The build of `052de45`, before the trim, met power and area but missed the means
 early) and the residual stream inputs' hold (52.5 and 11.6 ps); `runs/release-1.1.rst` keeps
 its record.
 
-Open: nothing in `signoff/pending`. Weaknesses that pass but are listed: the `core_clk` mean at
+Open: the slot requirement, missed when more than 72 RBGs of a slot restart their warm start
+(`signoff/pending`, `runs/slot-1.rst`), so `make signoff` fails in its own checks. Weaknesses
+that pass but are listed: the `core_clk` mean at
 SS lies 4.3 ps after 1.0's, within 0.7 ps of the 5 ps bar, because no buffer stage adds less
 than about 12.8 ps at SS; the setup slack at SS (+10.9 ps) is 0.9 ps above the repair floor;
 the flow's stages before the rerouting ECO read the constraints on bare pins, so they count the
